@@ -1,0 +1,87 @@
+# Tynset-EC limits, from the specification
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 66000
+
+[limits]
+ir_drop_pct = 1.6
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal2"
+
+[decks]
+density = true
+
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["func", "mbist"]
+period_ns = 7.272
+uncertainty_ns = [0.05, 0.219]
+
+[[timing.clock]]
+name = "clk_afe"
+modes = ["func", "mbist"]
+period_ns = 60.38
+uncertainty_ns = [0.05, 1.812]
+
+[[timing.clock]]
+name = "clk_ring"
+modes = ["func", "mbist"]
+period_ns = 100.0
+uncertainty_ns = [0.05, 3.0]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+
+[[timing.port]]
+name = "afe_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 24.0]
+output_ns = [0.0, 30.0]
+against = "pin"
+
+[[timing.port]]
+name = "frm_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 27.0]
+output_ns = [0.0, 27.0]
+against = "pin"
+
+[[timing.port]]
+name = ["ring_*", "alarm_*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 40.0]
+output_ns = [0.0, 40.0]
+against = "pin"
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 12.0]
+output_ns = [0.0, 12.0]
+against = "pin"
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 5000
+
+[[goal]]
+figure = "bench_echo_pass_cycles"
+max = 256
