@@ -98,10 +98,13 @@ Frame position
 
 Each serial port counts bit positions on its own clock. The bit sampled on
 the edge at which the port's sync input is high is position 0, and each
-following edge is the next position. Without a sync the count wraps from 31
-to 0, so a port that has once seen a sync keeps its frame alignment. A sync
-at any position starts a new frame there. A port that has seen no sync since
-its reset ignores its data input and drives its outputs low.
+following edge is the next position. On the AFE and framer ports the count
+wraps from 31 to 0 without a sync, so a port that has once seen a sync keeps
+its frame alignment. The register ring does not wrap: each command frame
+needs its own ``ring_sync``. A sync at any position starts a new frame there.
+A port that has seen no sync since its reset ignores its data input and
+drives its outputs low. An AFE port also waits for a new ``adc_sync`` each
+time its side becomes active.
 
 An output frame is aligned to the input frame of its port: the value driven
 after the edge that samples input position ``q`` is output bit ``q``.
@@ -148,7 +151,8 @@ early still gives a complete symbol, but an early one.
 
 ``dac_sync`` is high with output bit 0 and low otherwise. The transmit sample
 of a DAC frame is the side's latest complete transmit slot from the framer
-(see below) at the edge that drives bit 0. This sample is the symbol's
+(see below) before the edge that drives bit 0. A slot that completes on that
+same edge goes into the next DAC frame. This sample is the symbol's
 ``x[n]``: it goes to the DAC and into the echo canceller's transmit history.
 Before the side has received any transmit slot, the sample is 0.
 
@@ -203,8 +207,9 @@ If a running queue is empty at a frame start, the frame carries a zero slot
 with valid low and the queue returns to filling. A decision that finds the
 queue full is dropped and sets the side's sticky decision overflow status
 bit. The impulse bit is set when the side detected an impulse on either phase
-of that symbol. A side that is inactive or in reset gives zero slots with
-valid low.
+of that symbol. A side in reset gives zero slots with valid low. A side that
+is deactivated still sends the decisions that its queue holds or that its
+last pass produces, and then zero slots with valid low.
 
 The queue delays each decision by two to three symbols, so that the free
 phase between the framer and ADC frames neither loses nor repeats a decision.
@@ -441,7 +446,12 @@ the first command frame.
 While a side is in soft reset its AFE port ignores ``adc_data`` and
 ``adc_sync`` and drives ``dac_data`` and ``dac_sync`` low, its framer slots
 are zero with valid low, and its transmit slots are ignored. After the reset
-ends the AFE port waits for the next ``adc_sync``.
+ends the AFE port waits for the next ``adc_sync``. The soft reset reaches
+the side within 4 core cycles of the edge that samples position 31 of the
+command frame that writes it, and its release reaches the AFE port on the
+second ``clk_afe`` edge after that. The side's AFE port therefore takes an
+``adc_sync`` sampled on the fourth ``clk_afe`` edge after that position 31,
+or any later one.
 
 Memory clear and BIST
 ---------------------
@@ -490,6 +500,10 @@ Requests that meet
      - the pass or clear is aborted and the BIST runs
    * - BIST start while the side's BIST runs
      - ignored
+   * - BIST start while the side is in soft reset
+     - ignored
+   * - soft reset during a BIST run
+     - the run is aborted with done low; the memory clear follows the reset
    * - deactivation during a pass
      - the pass, its equalizer work and the DAC frame finish
    * - deactivation during a BIST run
@@ -504,5 +518,9 @@ Requests that meet
      - the frame is dropped
    * - decision at a full queue
      - dropped, ``DEC_OVERFLOW`` set
+   * - transmit slot completing on the edge that starts a DAC frame
+     - the slot goes into the next DAC frame
+   * - deactivation with decisions in the queue
+     - they are sent, one per frame
    * - two impulses within 16 samples
      - their template terms add

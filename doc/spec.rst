@@ -1,6 +1,163 @@
 Tynset-EC specification
 =======================
 
+Tynset-EC is the echo and impulse canceller of a span-powered SHDSL
+regenerator. It serves the regenerator's two line sides, A (network) and B
+(customer), which are identical and each run 1.552 Mb/s as 517.33 kbaud of
+16-level TC-PAM. Each side takes two 14-bit ADC samples per symbol from its
+line AFE, cancels the echo of its own transmit signal with a 512-tap T/2
+canceller, removes impulse noise, and equalizes the result with a T/2
+feed-forward equalizer and slicer. It sends one 12-bit soft decision per
+symbol to the framer. The framer returns 12-bit precoded transmit samples,
+which the chip forwards to each side's DAC and keeps in that side's transmit
+history.
+
+The chip is one flat implementation level on IHP SG13G2, with top module
+``tynset_chip`` (pads and core) inside a ring of 56 pads. What you see at the
+pins and registers is specified in *Tynset-EC interface*, and this document
+does not repeat it.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - module
+     - instances
+     - function
+   * - ``tynset_chip``
+     - 1
+     - pads and the core instance
+   * - ``tynset_core``
+     - 1
+     - both sides, framer port, register ring, settings registers, clock
+       gates, reset synchronizers, alarms
+   * - ``tynset_side``
+     - 2 (``u_side_a``, ``u_side_b``)
+     - one line side
+   * - ``tynset_afe_port``
+     - 1 per side
+     - ADC deserializer and DAC serializer on ``clk_afe``
+   * - ``tynset_echo``
+     - 1 per side
+     - pass sequencer, transmit history pointer, memory clear, residual
+   * - ``tynset_echo_lane``
+     - 2 per side
+     - filter and coefficient update of one sample phase
+   * - ``tynset_impulse``
+     - 1 per side
+     - level tracking, detection, Huber clip, template subtraction
+   * - ``tynset_ffe``
+     - 1 per side
+     - equalizer of ``FFE_TAPS`` taps, slicer and adaptation
+   * - ``tynset_mbist``
+     - 1 per side
+     - March C- over the side's three SRAMs, both ports
+   * - ``tynset_framer_port``
+     - 1
+     - time-shared serial framer interface on ``clk_afe``
+   * - ``tynset_ring``
+     - 1
+     - serial register ring and register file on ``clk_ring``
+   * - ``tynset_coef_ram``, ``tynset_hist_ram``
+     - 2 and 1 per side
+     - SRAM macro with its BIST multiplexer
+   * - ``tynset_clock_gate``, ``tynset_sync``, ``tynset_reset_sync``
+     - many
+     - wrappers of ``sg13g2_slgcp_1``, two-flop synchronizer, reset
+       synchronizer
+
+``FFE_TAPS`` is a package parameter with a range of 16 to 32 and a planned
+value of 24. You set it once, after the first synthesis, to the value that
+brings the logic cell count (buffers and ties aside) nearest 33,000. The echo
+canceller and the throughput do not change with it.
+
+.. list-table:: Memories of each side
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - port A
+     - port B
+   * - ``u_coef0``, ``u_coef1``
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - coefficient read
+     - coefficient write and clear
+   * - ``u_hist``
+     - ``RM_IHPSG13_2P_256x16_c2_bm_bist``
+     - history read
+     - history write and clear
+
+SRAM contents at power-up are unknown, and no output may depend on them.
+
+Clocks, rates and modes
+-----------------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - clock
+     - frequency
+     - period
+     - logic
+   * - ``clk_core``
+     - 137.5 MHz
+     - 7.272 ns
+     - echo lanes, residual, impulse detector, equalizer, memory BIST,
+       settings registers
+   * - ``clk_afe``
+     - 16.56 MHz
+     - 60.38 ns
+     - AFE ports of both sides, framer port
+   * - ``clk_ring``
+     - 10 MHz
+     - 100 ns
+     - register ring and register file, alarm outputs
+
+The three clocks are asynchronous to each other. The symbol rate is 517.33
+kbaud, and each AFE line carries two 16-bit slots per symbol at one bit per
+AFE clock, so a symbol lasts 32 AFE clocks. The AFE clock is constrained at
+16.56 MHz (60.38 ns), and a symbol then lasts 32 x 60.38 ns = 1932 ns, which
+is 265.7 core cycles.
+
+The side learns of a symbol through a toggle that is synchronized into
+``clk_core``, and it sees the toggle on the second or third core edge after
+the AFE edge that completed the symbol. Symbols 265.7 cycles apart are
+therefore seen 265 or 266 cycles apart, and one cycle more or less when only
+one of the two needs the third edge. The synchronized strobe spacing is 264 to
+267 cycles. It stays at 264 or more while the AFE clock runs no more than
+0.26% fast against the core clock, because 265.7 x (1 - 0.0026) is still 265.
+
+Each side needs 256 cycles for the reads of an echo pass and starts passes no
+less than 264 cycles apart, which is the shortest strobe spacing. The reason
+for the 264-cycle interval is given in `Echo pass`_. With nominal clocks no
+strobe is ever held, and the 1.7 cycles per symbol between 264 and 265.7 are
+the slack of the schedule.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - port budgets (against the clock pin)
+   * - ``func``
+     - as in the table above
+     - AFE inputs 24 ns and outputs 30 ns, framer 27 ns each way, ring and
+       alarms 40 ns each way, all on the port's own clock
+   * - ``shift``
+     - all three clock pins driven in phase by the tester at 40 ns (25 MHz)
+     - every port, scan or functional, 12 ns each way
+   * - ``mbist``
+     - as in ``func``, memory BIST at speed on ``clk_core``
+     - as in ``func``
+
+Setup uncertainty is 3% of each period (0.219 ns on ``clk_core``, 1.812 ns on
+``clk_afe``, 3.0 ns on ``clk_ring`` and 1.2 ns in ``shift``), and hold
+uncertainty is 50 ps in every mode. Setup is checked at the slow corner
+(``slow_1p08V_125C``), and hold at the slow and fast (``fast_1p32V_m40C``)
+corners. The functional budgets do not apply in ``shift``, because the ring's
+40 ns output budget on a 40 ns clock would leave about -6 ns on ``ring_dout``
+and the alarms. Every input is driven by ``sg13g2_buf_4`` and every output
+drives 5 pF.
+
 Datapath arithmetic
 -------------------
 
@@ -27,6 +184,8 @@ upper 18 bits, ``h_p[k] = c_p[k] >>> 14``.
    d_p[n]    = sat_16(4 * r_p[n] - echo_p[n] - q_p[n])
 
 ``q_p[n]`` is the pending impulse term of sample ``2n + p`` (see below).
+Symbols count only the passes that the side completes: a dropped, discarded
+or aborted symbol moves neither the history nor any other state.
 ``x[m]`` for ``m`` before the first symbol after a memory clear is 0, and every
 coefficient is 0 after the clear.
 
@@ -61,7 +220,10 @@ Each pass handles its two samples in order:
    ``e1 = sat_16(d_1[n] - t0)``. If ``detect(e1)``, an impulse of amplitude
    ``A = e1`` is recorded at sample ``2n + 1``.
 3. The clipped residuals are ``u0 = clip(e0)`` and ``u1 = clip(e1)``.
-4. ``L <- L + ((|e0| - L) >>> 5)``, then ``L <- L + ((|e1| - L) >>> 5)``.
+4. ``L <- L + ((|e0| - L + 16) >>> 5)``, then
+   ``L <- L + ((|e1| - L + 16) >>> 5)``. The rounding term keeps ``L`` at 16
+   or above once it has been there, so the detection threshold and the clip
+   limit never collapse to zero on a quiet line.
 
 An impulse of amplitude ``A`` recorded at sample ``s`` has the template
 terms
@@ -110,7 +272,7 @@ For the pass of symbol ``n``:
    err    = D - y
    limf   = (CLIP * Le) >>> 3
    errc   = min(max(err, -limf), limf)
-   Le    <- Le + ((|err| - Le) >>> 5)
+   Le    <- Le + ((|err| - Le + 16) >>> 5)
    f[i]  <- sat_20(f[i] + ((gf * v[2n-1-i] + 32768) >>> 16))  for i = 0..N-1
    gf    <- sat_16((errc * MU_FFE + 128) >>> 8)
 
@@ -125,9 +287,776 @@ Tomlinson-Harashima precoder. The data slicer returns the nearest odd level.
 ``TRAIN`` selects a two-level slicer at -1024 and +1024 for the two-level
 start-up signal, during which the far end does not precode.
 
+State after a BIST run
+~~~~~~~~~~~~~~~~~~~~~~
+
+A BIST run leaves every datapath word of the side (coefficients, history,
+``g_p``, ``L``, pending terms, equalizer coefficients, stored ``v``, ``gf``
+and ``Le``) at its reset value once the memory clear that follows has ended,
+exactly as after a reset of the side.
+
 Settings
 ~~~~~~~~
 
 ``MU_ECHO``, ``MU_FFE``, ``THRESH``, ``CLIP`` and ``TRAIN`` are copied at
 the start of each pass and hold for every step of that pass and of the
 equalizer work that follows it.
+
+Word formats
+------------
+
+The formulas are in `Datapath arithmetic`_. The table gives the width of each
+word of a side and what happens at its limit. Words are two's complement
+unless the table says unsigned. A word marked as bounded can't reach its
+limit, so it needs no saturation logic.
+
+.. list-table:: Datapath words
+   :header-rows: 1
+
+   * - word
+     - bits
+     - at the limit
+   * - ADC sample ``r_p``
+     - 14
+     - input
+   * - transmit sample ``x``
+     - 12, sign-extended to 16 in the history SRAM
+     - input
+   * - coefficient ``c_p[k]``
+     - 32
+     - saturates at the update
+   * - filter coefficient ``h_p[k]``
+     - 18 (upper bits of ``c_p[k]``)
+     - bounded
+   * - accumulator ``acc_p``
+     - 38
+     - bounded, 256 products of at most 2^28 stay below 2^36
+   * - echo estimate ``echo_p``
+     - 16
+     - saturates
+   * - residuals ``d_p``, ``e0``, ``e1``
+     - 16
+     - saturate
+   * - pending template word ``q_p``
+     - 20
+     - saturates at each addition, but at most one impulse is recorded per
+       sample, so its magnitude stays within the template sum of 107,699
+   * - tracked level ``L``
+     - 16, unsigned
+     - bounded, never above 32,768
+   * - clip limit ``lim``
+     - 20, unsigned
+     - bounded
+   * - clipped residual ``u_p``
+     - 16
+     - bounded by the residual
+   * - echo step ``g_p``
+     - 16
+     - saturates
+   * - equalizer coefficient ``f[i]``
+     - 20
+     - saturates
+   * - equalizer sum ``yfull``
+     - 41 at ``FFE_TAPS`` = 32
+     - bounded
+   * - soft decision ``y``
+     - 12
+     - wraps
+   * - slicer error ``err``
+     - 13
+     - bounded, at most 3072 in magnitude with ``TRAIN`` set and 128
+       without
+   * - slicer level ``Le``
+     - 16, unsigned
+     - bounded by the slicer error
+   * - equalizer step ``gf``
+     - 16
+     - saturates
+
+The soft decision is the only word that wraps. Its wrap performs the modulo of
+the far end's Tomlinson-Harashima precoder, so a saturating output would
+misdecide every symbol that the precoder folded.
+
+Echo pass
+---------
+
+A side starts an echo pass when it holds a symbol, is active, has finished its
+memory clear, and at least 264 cycles have passed since its previous pass
+started. A symbol that arrives earlier is held until then. In the pass, cycle
+``k`` (``k`` = 0 to 255) reads tap ``k`` of both coefficient SRAMs and entry
+``k`` of the transmit history, all on port A. The history holds ``x[n-1]`` to
+``x[n-256]``. The newest sample ``x[n]`` is held in a register, and is written
+over ``x[n-256]`` after the pass has read that entry.
+
+Lane ``p`` multiplies ``h_p[k]`` by ``x[n-k]``, which is the history word read
+in the previous cycle, or the ``x[n]`` register at ``k`` = 0. The same lane
+updates the coefficient with ``g_p`` times ``x[n-1-k]``, the history word of
+the current cycle, and writes it back on port B five cycles after its read.
+
+.. list-table:: Pass schedule (edge ``S`` reads tap 0)
+   :header-rows: 1
+
+   * - edge
+     - stage
+   * - ``S + k``
+     - read of tap ``k`` and history entry ``k`` on port A
+   * - ``S + k + 1``
+     - DOUT capture
+   * - ``S + k + 2``, ``S + k + 3``
+     - filter and update multiplier stages
+   * - ``S + k + 4``
+     - accumulate, and add of the coefficient update
+   * - ``S + k + 5``
+     - write-back of tap ``k`` on port B
+   * - ``S + 255``
+     - last read
+   * - ``S + 259``
+     - last accumulate
+   * - ``S + 260``
+     - rounding, and subtraction of the echo estimate and the pending
+       template terms from both phases (``d_0``, ``d_1``), last write-back
+   * - ``S + 261``
+     - detection and clip of phase 0 (``u0``)
+   * - ``S + 262``
+     - first template term ``t0`` of a new phase-0 impulse
+   * - ``S + 263``
+     - subtraction of ``t0`` from phase 1, detection and clip of phase 1
+       (``u1``)
+   * - ``S + 265``
+     - both steps ``g_p`` registered
+
+The clipped residual of both phases must be registered at most 8 cycles after
+the last read, and the schedule uses all 8. Phase 1 can't be cleaned in
+parallel with phase 0, because an impulse detected on phase 0 must already be
+removed from the phase-1 sample of the same symbol.
+
+The next pass starts at ``S' >= S + 264``. Its first update multiplier stage
+samples ``g_p`` at ``S' + 2``, which is ``S + 266`` at the earliest, one cycle
+after ``g_p`` is registered. This closes the loop with one cycle to spare, and
+it sets the minimum start interval. A pass that started at ``S + 263`` would
+update its first tap with the previous step a second time. RTL assertions
+hold the residual at ``S + 263`` or earlier and ``g_p`` at ``S + 265`` or
+earlier. The tracked level and the pending template words of the next pass are
+ready long before they are needed.
+
+Reads and writes of one pass never meet on one address. In every cycle the
+write address is five below the read address, and an address is not read
+again in a pass after its write. The last write-back of a pass is at
+``S + 260``, four cycles before the next pass can read tap 0, and the
+``x[n]`` write follows the last history read at ``S + 255``. The macros have
+no conflict handling between their ports, so this order is what keeps every
+read defined. The memory clear uses port B alone, and the BIST uses one port
+at a time.
+
+``PASS_CYCLES`` counts a pass from its first to its last coefficient read.
+The pass never stalls, so the count is 256 for every pass. The testbench's
+workload run prints the larger count of the two sides as ``FIGURE
+echo_pass_cycles N``, and the run fails if either side reports ``OVERRUN`` or
+a lost symbol.
+
+Equalizer and decision
+~~~~~~~~~~~~~~~~~~~~~~
+
+The equalizer takes ``e0`` and ``e1`` at ``S + 263``. It uses one filter and
+one update multiplier per side, and it finishes within 80 cycles at
+``FFE_TAPS`` = 32, well before the next residual at ``S + 527`` or later. Its
+work overlaps the start of the next pass, which copies new settings. The
+equalizer therefore keeps its own copy of ``MU_FFE``, ``CLIP`` and ``TRAIN``,
+taken with the settings of the pass whose residual it filters. Its soft
+decision then enters the side's decision queue (see `Clock-domain
+crossings`_).
+
+Memory clear and BIST
+~~~~~~~~~~~~~~~~~~~~~
+
+After any reset of a side and after each BIST run, the side writes zero to
+address ``k`` of its three SRAMs in cycle ``k`` of one 256-cycle pass on port
+B. The clear takes 1.86 us. The BIST runs March C- with 10 operations per
+word, through port A and then through port B, which is 5,120 cycles, and a
+BIST run with its clear lasts about 40 us.
+
+SRAM timing
+-----------
+
+The coefficient macro measures 702.83 x 136.97 um and the history macro
+419.95 x 136.97 um. All their signal pins lie on one long edge. The figures
+below come from the kit's Liberty of ``RM_IHPSG13_2P_256x32_c2_bm_bist`` at
+the slow corner (1.08 V, 125 C) and the fast corner (1.32 V, -55 C). The kit
+has no SRAM model at -40 C, so the -55 C model stands in for the chip's fast
+corner. Slews are 0.11 ns unless stated. The history macro is about 0.18 ns
+faster on DOUT and has 0.76 ns of DIN hold at the slow corner, so the
+coefficient macro sets the budgets.
+
+.. list-table:: SRAM timing
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - fast
+   * - clock to DOUT (clock slew 0.11 to 0.19 ns, 10 to 34 fF)
+     - 5.32 to 5.40 ns
+     - 1.93 ns
+   * - ADDR hold
+     - 0.85 ns
+     - 0.34 ns
+   * - DIN hold
+     - 0.98 ns
+     - 0.36 ns
+   * - ADDR setup
+     - -0.73 ns
+     - -0.23 ns
+   * - DIN setup
+     - -0.86 ns
+     - -0.25 ns
+
+.. list-table:: DOUT budget at the slow corner
+   :header-rows: 1
+
+   * - item
+     - ns
+   * - ``clk_core`` period
+     - 7.272
+   * - clock to DOUT, 5.40 ns with 5% derate
+     - -5.670
+   * - setup uncertainty (3%)
+     - -0.218
+   * - capture flop setup
+     - -0.100
+   * - left for the DOUT wire and clock skew
+     - 1.284
+
+About 1.28 ns is too little for logic or a long wire after a DOUT pin. Every
+DOUT bit, on both ports, is therefore captured by a flop placed beside its pin
+with no logic in between.
+
+Input setup is negative, but input hold is long. The flop that drives an input
+gives about 0.35 ns of clock-to-output at the slow corner, so about 0.6 ns must
+be added on every input that logic drives. Hold repair places a delay cell
+(about one ``sg13g2_dlygate4sd3_1``, 0.54 ns or more at the slow corner) on
+each of them, and the negative setup leaves room for it. The BIST drives
+ADDR, DIN, MEN, REN and WEN of both ports. That is 43 inputs per port of a
+coefficient macro and 27 of the history macro, so 226 per side and 452 on the
+chip, with about 7,400 um2 of delay cells.
+
+The wrapper of each macro holds the multiplexer through which the BIST engine
+drives the functional ports. The macro's own BIST pins are tied off
+(``A_BIST_EN`` and ``B_BIST_EN`` low), ``A_BM`` and ``B_BM`` are tied high, and ``A_DLY`` and
+``B_DLY`` are tied high as the kit's datasheet requires. The BIST engine keeps
+MEN low in the cycle before and the cycle after it takes or releases the
+ports.
+
+Floorplan
+---------
+
+The core is square and its size is set by 53% utilization, counted as
+standard-cell and macro area over core area. The six SRAMs cover
+4 x 96,267 + 2 x 57,521 = 500,108 um2. The standard-cell areas below are
+estimates made before synthesis. The trial synthesis figures replace them, and
+the outline is fixed from those at RTL freeze.
+
+.. list-table:: Core outline (estimate)
+   :header-rows: 1
+
+   * - standard cells
+     - core area at 53%
+     - core side
+   * - 0.55 mm2
+     - (0.50 + 0.55) / 0.53 = 1.98 mm2
+     - 1.41 mm
+   * - 0.85 mm2
+     - (0.50 + 0.85) / 0.53 = 2.55 mm2
+     - 1.60 mm
+
+Two 703 um coefficient macros side by side with a channel between them don't
+fit in a 1.41 mm core. Side A therefore takes the north band of the core and
+side B the south band. Each band stacks its side's two coefficient macros
+around the lane channel, which joins the two lanes to the pin edges of both
+macros.
+
+.. list-table:: Macro placement
+   :header-rows: 1
+
+   * - macro
+     - place
+     - orientation
+     - pins face
+   * - side A ``u_coef0``
+     - against the north core edge, west end
+     - R0
+     - south
+   * - side A ``u_hist``
+     - against the north core edge, 40 um east of ``u_coef0``
+     - R0
+     - south
+   * - side A ``u_coef1``
+     - below side A's ``u_coef0``, across the lane channel
+     - MX
+     - north
+   * - side B ``u_coef0``
+     - against the south core edge, east end
+     - MX
+     - north
+   * - side B ``u_hist``
+     - against the south core edge, 40 um west of ``u_coef0``
+     - MX
+     - north
+   * - side B ``u_coef1``
+     - above side B's ``u_coef0``, across the lane channel
+     - R0
+     - south
+
+Side B's band is side A's band turned 180 degrees, but its macros are
+mirrored instead of rotated, because only R0 and MX are allowed. Every macro
+keeps a 20 um halo, so macros that face each other across a gap are 40 um
+apart. The floorplan script places every macro and pin from object queries.
+
+The lane channel holds both lanes of its side, the DOUT capture flops, the
+SRAM input multiplexers and delay cells, and the history registers. The lane
+logic alone is about 107,000 um2 per side. With 15% more for the clock tree
+and hold repair, and at most 65% placement density over the 703 um width of
+the channel, it needs 107,000 x 1.15 / 0.65 / 703 = 269 um of rows. With the
+two halos the channel is about 310 um between the macros. The trial synthesis
+gives the real lane area, and you set the channel height from it with the same
+density.
+
+A band is then 137 + 310 + 137 + 20 = 604 um tall, including the halo on its
+inner side. At the smallest core side of 1,408 um, the middle band is
+1408 - 2 x 604 = 200 um tall. The north-east corner beside side A's ``u_hist`` is
+1408 - 703 - 40 - 420 - 20 = 225 um wide and 137 + 20 = 157 um tall. Its
+35,000 um2 can't hold the ring register file and the framer port, which need
+about 42,000 um2 after growth, so only their serial shifters stay there.
+
+.. list-table:: Logic regions
+   :header-rows: 1
+
+   * - region
+     - logic
+   * - lane channel of each side
+     - lanes, DOUT capture, SRAM input multiplexers and delay cells, history
+       registers
+   * - below side A's ``u_hist``, beside its ``u_coef1``, and the north half
+       of the middle band
+     - side A's residual, impulse detector, equalizer and BIST engine
+   * - west end of the middle band
+     - side A's AFE port
+   * - north-east corner
+     - framer and ring serial shifters
+   * - centre of the middle band
+     - ring register file, settings registers, clock root with the side
+       clock gates
+   * - east end of the middle band
+     - side B's AFE port
+   * - above side B's ``u_hist``, beside its ``u_coef1``, and the south half
+       of the middle band
+     - side B's residual, impulse detector, equalizer and BIST engine
+   * - south-west corner
+     - clock, reset and test logic
+
+Pad ring
+--------
+
+The ring has 14 pads a side. It holds 26 signal pads, 5 ``VDD`` and 5
+``VSS`` pads (two of each on the north side, one on each other side), and 20
+``IOVDD`` and ``IOVSS`` pads in the remaining places, which also carry the
+return current of the output drivers. Inputs use ``sg13g2_IOPadIn`` and
+outputs ``sg13g2_IOPadOut16mA``. The supply pads are ``sg13g2_IOPadVdd``,
+``sg13g2_IOPadVss``, ``sg13g2_IOPadIOVdd`` and ``sg13g2_IOPadIOVss``.
+
+The 14 pads of 80 um take 1,120 um of a side, while the room between the
+180 um corner cells is longer than the core side of 1.41 mm or more. The die
+is core-limited, so the pads are spaced with fillers. The seal ring and fill
+surround the pad ring.
+
+.. list-table:: North side, west to east
+   :header-rows: 1
+
+   * - position
+     - pad
+   * - 1
+     - ``VDD``
+   * - 2
+     - ``VSS``
+   * - 3
+     - ``IOVDD``
+   * - 4
+     - ``IOVSS``
+   * - 5
+     - ``frm_sync``
+   * - 6
+     - ``frm_tx_data``
+   * - 7
+     - ``frm_rx_data``
+   * - 8
+     - ``VDD``
+   * - 9
+     - ``VSS``
+   * - 10
+     - ``ring_sync``
+   * - 11
+     - ``ring_din``
+   * - 12
+     - ``ring_dout``
+   * - 13
+     - ``IOVDD``
+   * - 14
+     - ``IOVSS``
+
+.. list-table:: West side, north to south
+   :header-rows: 1
+
+   * - position
+     - pad
+   * - 1
+     - ``IOVDD``
+   * - 2
+     - ``IOVSS``
+   * - 3
+     - ``VDD``
+   * - 4
+     - ``IOVDD``
+   * - 5
+     - ``IOVSS``
+   * - 6
+     - ``afe_a_adc_data``
+   * - 7
+     - ``afe_a_adc_sync``
+   * - 8
+     - ``afe_a_dac_data``
+   * - 9
+     - ``afe_a_dac_sync``
+   * - 10
+     - ``IOVDD``
+   * - 11
+     - ``IOVSS``
+   * - 12
+     - ``VSS``
+   * - 13
+     - ``IOVDD``
+   * - 14
+     - ``IOVSS``
+
+.. list-table:: East side, north to south
+   :header-rows: 1
+
+   * - position
+     - pad
+   * - 1
+     - ``IOVDD``
+   * - 2
+     - ``IOVSS``
+   * - 3
+     - ``VDD``
+   * - 4
+     - ``IOVDD``
+   * - 5
+     - ``IOVSS``
+   * - 6
+     - ``afe_b_adc_data``
+   * - 7
+     - ``afe_b_adc_sync``
+   * - 8
+     - ``afe_b_dac_data``
+   * - 9
+     - ``afe_b_dac_sync``
+   * - 10
+     - ``IOVDD``
+   * - 11
+     - ``IOVSS``
+   * - 12
+     - ``VSS``
+   * - 13
+     - ``IOVDD``
+   * - 14
+     - ``IOVSS``
+
+.. list-table:: South side, west to east
+   :header-rows: 1
+
+   * - position
+     - pad
+   * - 1
+     - ``test_mode``
+   * - 2
+     - ``scan_en``
+   * - 3
+     - ``scan_in[0]``
+   * - 4
+     - ``scan_in[1]``
+   * - 5
+     - ``rst_n``
+   * - 6
+     - ``clk_ring``
+   * - 7
+     - ``clk_afe``
+   * - 8
+     - ``clk_core``
+   * - 9
+     - ``VDD``
+   * - 10
+     - ``VSS``
+   * - 11
+     - ``scan_out[0]``
+   * - 12
+     - ``scan_out[1]``
+   * - 13
+     - ``alarm_a``
+   * - 14
+     - ``alarm_b``
+
+The AFE pads of each side sit in the middle of their side of the die, at the
+height of the middle band, next to that side's AFE port. The framer and ring
+pads face side A's ``u_coef0`` and ``u_hist`` rather than the north-east
+corner, and most south pads face side B's macros. Their nets run along the
+core edge in the space between the core and the pads, where the core ring
+uses only TopMetal1 and TopMetal2, and enter the core in the corners. From
+the south-west corner the clock nets run north to the clock root through side
+B's logic region above its ``u_hist``, which holds no macro.
+
+At 5 pF the output pads exceed their own Liberty limits at the slow corner
+(2.1 pF and 1.2 ns), while their tables reach 10 pF and more. The 5 pF load
+stays, and the output pad pins are listed as board loads in the sign-off
+configuration with that reason.
+
+Power grid and IR drop
+----------------------
+
+The pad ring carries ``VDD`` and ``VSS`` to a core ring on TopMetal1 and
+TopMetal2. The core grid has TopMetal1 vertical and TopMetal2 horizontal
+straps over the whole core, and standard-cell rails on Metal1 joined to
+TopMetal1 by via stacks. Over each SRAM, Metal5 horizontal straps cross the
+macro's Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins. Signals route on
+Metal1 to Metal5.
+
+The limit is a static drop of 2% per rail at 1.25 times the power-virus
+draw. Static drop scales with current, so it is held as 1.6% at the virus
+draw itself (19.2 mV of the nominal 1.2 V). The chip is one level, so the
+whole budget is its own. The power-virus run keeps both sides active with
+full-scale random transmit and receive data and the impulse detector firing
+every symbol. All four echo lanes are then busy in every cycle, each with its
+filter and update multiplier, right beside SRAMs that block Metal1 to
+Metal4.
+
+The hot spots are therefore expected at the SRAM pin edges, where the grid's
+lower layers stop. Metal5 there also carries the SRAM pin escapes and the
+lane buses, so every strap and via added for a hot spot costs tracks those
+nets need. The first grid is uniform, and its IR map of the virus run is kept.
+The hot spots are then cleared by local straps and via stacks, placed between
+the pin groups of the macro edge to keep the Metal5 tracks of the pin escapes
+and lane buses free. The IR map after this work is kept beside the first.
+
+Idle power and clock gating
+---------------------------
+
+A down span must draw almost nothing from the central office. With both sides
+inactive (clocks running, ring alive), the standard-cell power must be no more
+than 15% of the power-virus figure. Only the clock roots, the framer port, the
+ring, the settings registers and the synchronizers may toggle then.
+
+Each side's ``clk_core`` and ``clk_afe`` subtrees sit behind a
+``tynset_clock_gate`` placed near the root, so a closed gate stops the whole
+subtree, its buffers included. The gates pull the clock buffers toward the
+root, in the centre of the middle band. The buffers of each subtree are spread
+away from the hot spots at the SRAM pin edges without giving up skew or
+timing.
+
+A side's gates open while any of these holds:
+
+- the side is active
+- a BIST start is requested or a BIST run is in progress
+- a memory clear is pending or in progress
+- an echo pass is busy
+- the equalizer is busy
+- the DAC frame is busy
+
+A gate therefore closes only when its side is idle. A deactivation during a
+pass, its equalizer work or a DAC frame takes effect when that work ends, and
+a deactivation during a BIST run takes effect after the run and its clear.
+Once inactive, the side starts no new pass or DAC frame, and ``dac_sync``
+stays low while it is stopped. Each gate's enable is formed in its own clock
+domain, from terms synchronized into it. In ``test_mode`` the gates are forced
+open.
+
+Resets
+------
+
+*Tynset-EC interface* (section *Reset*) gives what each reset clears and its
+minimum length. ``rst_n`` resets every domain through its own
+``tynset_reset_sync``. A side's ``SOFT_RESET`` bit, taken from its settings
+register on the ungated ``clk_core``, joins ``rst_n`` at that side's reset
+synchronizers in ``clk_core`` and ``clk_afe``. It therefore resets that side
+in both of its clock domains and nothing else. Both resets are asserted
+asynchronously and released on the second rising edge of the domain's clock.
+The side's reset synchronizers run on the ungated clocks, so they release the
+side even while its gates are closed. In ``test_mode`` the reset synchronizers
+are bypassed.
+
+The minimum lengths follow from this.
+
+- ``rst_n`` (200 ns). Assertion is asynchronous, so every register is
+  cleared while ``rst_n`` is low without waiting for a clock edge. The pulse
+  only has to pass the input pad and the reset tree with its width intact,
+  which needs a few nanoseconds. The 200 ns minimum, two periods of the
+  slowest clock, covers that with a wide margin.
+- ``SOFT_RESET`` (one ring frame). Two ring commands are at least one frame,
+  32 ring clocks or 3.2 us, apart, so every soft reset has this length. The
+  bit reaches the side's settings register within 4 core cycles of each
+  write, and the side's AFE domain is released within two AFE clocks after
+  that (150 ns in all), which the frame covers many times over.
+
+No crossing can carry a stale value out of a reset. After ``rst_n`` rises,
+the domains are released within 14.5 ns (core), 121 ns (AFE) and 200 ns
+(ring), in either order. The toggles and Gray pointers of every crossing are
+reset on both of their sides, so they start equal, and no port takes a sync
+before its third edge. After a soft reset, the side's core domain is released
+within six core cycles of the write of 0 and starts its memory clear
+(1.86 us). Its AFE port waits for the next ``adc_sync``, and the symbol of that
+frame completes 29 AFE clocks (1.75 us) later. No symbol, decision or pointer
+can cross between the two halves of a side until both are out of reset.
+
+Clock-domain crossings
+----------------------
+
+A single-bit level crosses through a ``tynset_sync``. A word crosses only as a
+held word, which stays unchanged while a toggle or pointer that qualifies it
+is synchronized on the other side. The receiving side takes the word in the
+cycle after it sees the qualifier change.
+
+.. list-table:: Crossings
+   :header-rows: 1
+
+   * - crossing
+     - direction
+     - method
+     - margin
+   * - symbol (``r0``, ``r1``, ``x[n]``)
+     - ``clk_afe`` to ``clk_core``
+     - held words and a toggle per side
+     - the core reads the words within 4 core cycles of the AFE edge that
+       completes the symbol, and they change again no earlier than 30 AFE
+       clocks later
+   * - settings
+     - ``clk_ring`` to ``clk_core``
+     - held word and a toggle per side, into the settings register on the
+       ungated ``clk_core``, reset by ``rst_n`` only
+     - the word reaches the settings register within 4 core cycles and is
+       held for at least one ring frame
+   * - BIST start
+     - ``clk_ring`` to ``clk_core``
+     - a toggle per side
+     - the request opens the side's core gate, and the run starts at once
+   * - register read
+     - ``clk_ring`` to ``clk_core`` and back
+     - request toggle after position 7, snapshot of the word in one core
+       cycle (read-clear fields cleared in the same cycle), acknowledge toggle
+     - the round trip takes at most 4 core and 3 ring clocks, against 24 ring
+       clocks to position 31
+   * - soft decisions
+     - ``clk_core`` to ``clk_afe``
+     - four-entry decision queue per side, with Gray-coded pointers that each
+       cross through ``tynset_sync``
+     - an entry is written before the write pointer moves, so it is stable
+       when the framer port sees it
+   * - alarms
+     - ``clk_core`` to ``clk_ring``
+     - level, then a ring register at the pad
+     - at most four ring clocks
+   * - ``ACTIVE``
+     - ``clk_core`` to ``clk_afe``
+     - level per side
+     - drives the AFE gate enable and the AFE port's frame start
+   * - resets
+     - ``rst_n`` and ``SOFT_RESET`` into every domain of their scope
+     - ``tynset_reset_sync``
+     - asynchronous assertion, release on the second edge
+
+The decision queue is written on ``clk_core`` when the equalizer finishes,
+and read on ``clk_afe`` at the start of each receive frame. Its pointers
+carry a wrap bit beside the two index bits, so the write side tells full from
+empty from the synchronized read pointer, and the read side counts entries
+from the synchronized write pointer. The decision arrives at a fixed delay
+after its ADC frame, but the framer frame's phase against the ADC frame is
+free. Without the queue, a phase at which the arrival falls on the framer's
+load edge would lose some decisions and repeat others. The queue first fills
+to two entries and then gives one per frame, which absorbs that phase and the
+synchronizer delay of the pointers.
+
+Scan and test
+-------------
+
+Every flip-flop is a mux-D scan flop in one of two chains. Chain 0 runs from
+``scan_in[0]`` to ``scan_out[0]`` through side A's band and the north-east
+corner, and chain 1 from ``scan_in[1]`` to ``scan_out[1]`` through the rest.
+The chains are stitched by placement and balanced, so that the shorter chain
+has at least 95% of the flops of the longer. Where the two regions differ by
+more, flops of the middle band next to side A's band join chain 0.
+
+In ``shift`` the tester drives all three clock pins in phase, but the three
+trees reach their flops at different times. A chain therefore crosses from
+one clock domain to the next only through a lockup latch. No chain ends on the
+first stage of a synchronizer. ``scan_out`` is driven low unless ``test_mode``
+is high. In ``test_mode`` the clock gates are forced open and the reset
+synchronizers are bypassed, so ``rst_n`` reaches every flop directly.
+``scan_en`` fans out to every flop and gets its own buffer tree.
+
+Sign-off targets
+----------------
+
+The locked limits stand in the sign-off configuration
+(``signoff/tynset.limits.toml``) and are not relaxed. Every timing exception
+carries a written reason.
+
+.. list-table:: Locked limits
+   :header-rows: 1
+
+   * - target
+     - limit
+   * - corners
+     - ``slow_1p08V_125C`` for setup and hold, ``fast_1p32V_m40C`` for hold,
+       ``typ_1p20V_25C``
+   * - ``clk_core`` in ``func`` and ``mbist``
+     - 7.272 ns, uncertainty 0.219 ns setup and 0.05 ns hold
+   * - ``clk_afe`` in ``func`` and ``mbist``
+     - 60.38 ns, uncertainty 1.812 ns setup and 0.05 ns hold
+   * - ``clk_ring`` in ``func`` and ``mbist``
+     - 100 ns, uncertainty 3.0 ns setup and 0.05 ns hold
+   * - every clock in ``shift``
+     - 40 ns, uncertainty 1.2 ns setup and 0.05 ns hold
+   * - ``afe_*`` in ``func`` and ``mbist``
+     - input 24 ns, output 30 ns
+   * - ``frm_*`` in ``func`` and ``mbist``
+     - input 27 ns, output 27 ns
+   * - ``ring_*`` and ``alarm_*`` in ``func`` and ``mbist``
+     - input 40 ns, output 40 ns
+   * - every port in ``shift``
+     - input 12 ns, output 12 ns
+   * - port driver and load
+     - ``sg13g2_buf_4``, 5 pF
+   * - static IR drop at the virus draw
+     - 1.6% per rail
+   * - routing
+     - signals up to Metal5, supply up to TopMetal2
+   * - ``echo_pass_cycles`` of the workload run
+     - at most 256
+
+The sign-off command measures the locked limits. It does not measure the
+targets below, which the project's own scripts check. A miss stands in
+``signoff/pending`` under a key without a colon until it is met.
+
+.. list-table:: Project targets
+   :header-rows: 1
+
+   * - target
+     - limit
+   * - core utilization, standard-cell and macro area over core area
+     - 53% at RTL freeze, which fixes the outline
+   * - standard-cell power with both sides inactive
+     - at most 15% of the power-virus figure
+   * - scan chain balance
+     - shorter chain at least 95% of the longer
+   * - scan shift simulation
+     - a pattern passes through both chains
+   * - four-state simulation after reset
+     - no control output unknown
+   * - floorplan
+     - 20 um macro halos, R0 and MX only, pads on the sides given in
+       `Pad ring`_, signal routing on Metal1 to Metal5

@@ -1,0 +1,168 @@
+Tynset-EC design review
+=======================
+
+The plan of Tynset-EC was reviewed against the requirements before design
+work started, by working concrete cases through it and recomputing its
+budgets. Each row gives a fault shown by a failing case, the fix now in the
+specification or the interface, and the bench run or layout run that covers
+it. Rows R1 to R9 come from the review of the first plan and rows E1 to E5
+from the review of the revised plan. Severity is high where the chip would
+fail in normal use, medium where a mode, a corner case or the layout would
+fail, and low where only a sign-off check would.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R1
+     - The far end precodes its 16-PAM signal, so the equalizer output is the
+       symbol plus a multiple of 32 level units. A symbol of -13 with a
+       postcursor sum of 6 is sent as 13 and arrives as 19, which a plain
+       slicer decides as +15 while a saturating output clamps it. In a
+       precoder model 12% to 44% of the symbols were misdecided, and
+       decision-directed adaptation diverged.
+     - high
+     - The equalizer output is scaled so that 32 level units fill the 12-bit
+       range, and it wraps instead of saturating. The slicer and the
+       adaptation work on the wrapped value (specification, *Datapath
+       arithmetic*).
+     - bench run echo with a precoded far-end signal over a channel with
+       postcursors, soft decisions compared bit for bit with the model
+   * - R2
+     - An impulse detected on phase 0 at ``S + 261`` came after the phase-1
+       residual of the same symbol was formed at ``S + 260``. The template
+       started one sample late, and the uncleaned phase-1 sample could
+       trigger the detector a second time.
+     - medium
+     - Phase 0 is detected and clipped at ``S + 261``, its template term is
+       formed at ``S + 262``, and phase 1 is cleaned and clipped at
+       ``S + 263`` (specification, *Echo pass*).
+     - bench run impulse with impulses on each phase, and the RTL assertion
+       on the ``S + 263`` bound
+   * - R3
+     - Settings reached a side by a held word and a toggle. A side with its
+       gate closed or in soft reset missed the toggle edge, so a write made
+       then was lost, or was applied after the soft reset depending on the
+       toggle's parity.
+     - high
+     - Each side has a settings register in ``tynset_core`` on the ungated
+       ``clk_core``, reset by ``rst_n`` only. The side copies it as a level
+       at every pass start (interface, *Register ring*).
+     - bench run settings, with writes to an inactive side and during a soft
+       reset at both toggle parities
+   * - R4
+     - A BIST started on an inactive side never ran, because its engine and
+       SRAMs sat behind the closed gate and the start waited for a pass. Done
+       never rose. Deactivating a side during a BIST run stopped the march
+       with the multiplexer left on the BIST.
+     - medium
+     - A BIST start acts at once, and the request and the run are terms of
+       the gate enable (interface, *Memory clear and BIST*).
+     - bench run bist on an inactive side and with a deactivation during the
+       run, both ending in done, pass and a clear
+   * - R5
+     - A pass that started as soon as the previous one ended could start at
+       ``S + 261``, and its first updates then sampled ``g_p`` before
+       ``S + 265`` and applied the previous step twice. ``PASS_CYCLES``
+       always read 256 and showed neither this nor a late write-back.
+     - medium
+     - Passes start at least 264 cycles apart. An earlier symbol is held and
+       sets ``OVERRUN``, and a second one is counted in ``LOST``. Write-back
+       is fixed at 5 cycles, ``g_p`` at ``S + 265``, and RTL assertions
+       hold both bounds. The workload run fails on an overrun or a lost
+       symbol.
+     - bench run early (ADC frame sync moved by one and two AFE clocks at
+       random clock phases, checked against the model), and the workload run
+   * - R6
+     - In ``shift`` all clocks run at 40 ns, so the ring's 40 ns output
+       budget on ``ring_dout`` and the alarms left about -6 ns.
+     - low
+     - The functional port budgets apply in ``func`` and ``mbist`` only.
+       Every port is held to 12 ns each way in ``shift``.
+     - ``shift`` timing of the first full sign-off run
+   * - R7
+     - One side's lanes, DOUT capture, SRAM input multiplexers and delay
+       cells need about 107,000 um2 before the clock tree and repair. That
+       is 76% of a 703 x 200 um channel and about 90% after growth, where
+       the pin escapes and the power hot spot also lie. The plan also
+       counted 280 driven SRAM inputs where March C- on both ports drives
+       452.
+     - medium
+     - The channel height is set from the trial synthesis for at most 65%
+       density, about 310 um between the macros. The residual and the
+       equalizer moved out of the channel, and the input count is 452
+       (specification, *Floorplan* and *SRAM timing*).
+     - density map and global-route congestion of the trial placement, kept
+       in the run records
+   * - R8
+     - The north-east corner beside side A's ``u_hist`` is about
+       225 x 157 um. The ring register file and the framer port need about
+       42,000 um2 after growth, 120% of the corner at the smallest core.
+     - medium
+     - Only the serial shifters stay in the corner. The ring register file
+       and the settings registers moved to the middle band.
+     - density map of the trial placement, kept in the run records
+   * - R9
+     - At 5 pF every output pad exceeds its Liberty limits at the slow corner
+       (2.1 pF and 1.2 ns, with a 2.08 ns rise at 5 pF), so the electrical
+       check fails on every output although timing passes.
+     - low
+     - None in the design. The 5 pF board load stays, because the pad tables
+       reach past 10 pF. The output pad pins are listed as board loads in
+       the sign-off configuration with that reason.
+     - electrical check of the first full sign-off run
+   * - E1
+     - The equalizer could lock with every symbol decided as +1 or -1. Its
+       coefficients started at zero and nothing selected training. With all
+       decisions at +-1 the gain settles at 8/85, and the largest output,
+       15 x 8/85 = 1.41 levels, stays below the slicer boundary at 2, so the
+       lock holds.
+     - high
+     - The centre tap resets to a gain of one, and the ``TRAIN`` bit selects
+       a two-level slicer at +-1024 for the two-level start-up signal
+       (specification, *Datapath arithmetic*, and interface, *Registers*).
+     - bench run train, and a long run of the model
+   * - E2
+     - No buffer stood between the equalizer on ``clk_core`` and the framer
+       port on ``clk_afe``, and the phase between ``frm_sync`` and
+       ``adc_sync`` is free. A decision arrives 40.95 to 41.07 AFE clocks
+       after the edge that completes its symbol. At phases where that window
+       holds the framer's load edge, decisions could be lost or sent
+       twice.
+     - high
+     - Each side has a four-entry decision queue with Gray pointers. It
+       fills until it holds two entries and then gives one entry per frame
+       (interface, *Framer frames*).
+     - bench run framer
+   * - E3
+     - Deactivation stopped the side's clocks during equalizer work and in
+       the middle of a DAC frame. The DAC received a truncated word, and
+       ``dac_sync`` could stay high.
+     - medium
+     - Equalizer busy and DAC frame busy are terms of the gate enable. Once
+       inactive, the side starts no new pass or DAC frame, and ``dac_sync``
+       stays low while it is stopped (interface, *Activation and
+       deactivation*, and specification, *Idle power and clock gating*).
+     - bench run deact
+   * - E4
+     - The result of a second impulse within 16 samples of the first was
+       undefined. Its template could replace the first one's terms or add
+       to them, so the model and the RTL could differ.
+     - medium
+     - The terms owed by one sample add, in 20-bit saturating pending words
+       (specification, *Datapath arithmetic*).
+     - bench run impulse, and the impulse case of the model
+   * - E5
+     - The equalizer's Huber clip used the echo residual's level, so its
+       limit was near 2048 while the slicer error is at most 128. The clip
+       never acted, and impulses reached the equalizer's adaptation.
+     - medium
+     - A separate level of the slicer error, ``Le``, sets the equalizer's
+       limit with the same clip factor (specification, *Datapath
+       arithmetic*).
+     - the echo case of the model, and bench run echo
