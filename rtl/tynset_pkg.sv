@@ -33,6 +33,27 @@ package tynset_pkg;
   localparam logic [15:0] LEVEL_RESET = 16'd512;
   localparam logic [15:0] SLICER_LEVEL_RESET = 16'd64;
 
+  // side settings, ring to core
+  typedef struct packed {
+    logic train;
+    logic soft_reset;
+    logic active;
+    logic [15:0] mu_echo;
+    logic [15:0] mu_ffe;
+    logic [7:0] thresh;
+    logic [7:0] clip;
+  } side_settings_t;
+
+  localparam side_settings_t SETTINGS_RESET = '{
+    train: 1'b0,
+    soft_reset: 1'b0,
+    active: 1'b0,
+    mu_echo: MU_ECHO_RESET,
+    mu_ffe: MU_FFE_RESET,
+    thresh: THRESH_RESET,
+    clip: CLIP_RESET
+  };
+
   // impulse template, Q15
   localparam logic signed [15:0] TEMPLATE [16] = '{
     16'sd29491, 16'sd22938, 16'sd16384, 16'sd11469,
