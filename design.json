@@ -56,9 +56,24 @@
       "tb/tynset_tb.sv"
     ],
     "inc": [],
-    "data": [],
-    "seconds": null,
-    "plusargs": []
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 20,
+    "plusargs": [
+      "+test=workload",
+      "+test=echo",
+      "+test=impulse",
+      "+test=train",
+      "+test=settings",
+      "+test=bist",
+      "+test=early",
+      "+test=reset",
+      "+test=regs",
+      "+test=idle",
+      "+test=framer",
+      "+test=deact"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/tynset_model.py",
@@ -68,7 +83,7 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/stages.mk",
     "sdc": [
       "constraints/tynset_func.sdc"
     ]

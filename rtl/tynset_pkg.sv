@@ -3,7 +3,7 @@
 package tynset_pkg;
 
   // equalizer length, set from trial synthesis within 16 to 32
-  localparam int FFE_TAPS = 24;
+  localparam int FFE_TAPS = 16;
 
   // echo canceller
   localparam int ECHO_TAPS = 256;

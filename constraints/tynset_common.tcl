@@ -1,0 +1,9 @@
+# Tynset-EC board and variation
+
+# board drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 5.0 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05

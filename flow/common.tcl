@@ -1,0 +1,394 @@
+# Tynset-EC layout procedures
+
+source [file join [file dirname [info script]] settings.tcl]
+
+proc stage_message {text} {
+    puts "tynset: $text"
+}
+
+proc stage_fail {text} {
+    puts "tynset: FAIL $text"
+    exit 1
+}
+
+proc microns {value} {
+    expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+proc dbu {value} {
+    expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+proc snap_down {value step} {
+    expr {floor($value / $step + 1e-6) * $step}
+}
+
+proc snap_up {value step} {
+    expr {ceil($value / $step - 1e-6) * $step}
+}
+
+proc read_kit {} {
+    read_lef $::tech_lef
+    foreach lef $::cell_lefs {
+        read_lef $lef
+    }
+    foreach lib $::slow_libs {
+        read_liberty $lib
+    }
+}
+
+# Read constraints, and fail on any object that they name and the design
+# lacks, since the timer only warns and goes on without it.
+proc read_constraints {sdc} {
+    if {![file exists $sdc]} {
+        stage_fail "constraints $sdc are missing"
+    }
+    utl::teeStringBegin
+    read_sdc $sdc
+    set text [utl::teeStringEnd]
+    set unmatched [regexp -all -inline -line {^.*not found.*$} $text]
+    if {[llength $unmatched] > 0} {
+        stage_fail "[llength $unmatched] objects in $sdc match nothing"
+    }
+    set_timing_derate -early $::derate_early
+    set_timing_derate -late $::derate_late
+    source $::rc_script
+}
+
+proc set_layers {} {
+    set layers [join $::signal_layers -]
+    set_routing_layers -signal $layers -clock $layers
+}
+
+proc open_stage {name {sdc ""}} {
+    set_thread_count $::thread_count
+    read_kit
+    read_db $::results_dir/$name.odb
+    if {$sdc eq ""} {
+        set sdc $::sdc_func
+    }
+    read_constraints $sdc
+    set_layers
+}
+
+proc save_stage {name} {
+    file mkdir $::results_dir
+    write_db $::results_dir/$name.odb
+    write_def $::results_dir/$name.def
+    stage_message "wrote $::results_dir/$name.odb and .def"
+}
+
+# Instances below the core whose names match a pattern, in the separator of
+# the flattened netlist.
+proc core_instances {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match "u_core.$pattern" [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+# Net on the core side of a pad, made if synthesis left the pin open.
+proc pad_core_net {pad pin name} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $pad]
+    if {$inst eq "NULL"} {
+        stage_fail "pad $pad is missing"
+    }
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $iterm connect $net
+    }
+    return $net
+}
+
+proc master_area {master} {
+    expr {[microns [$master getWidth]] * [microns [$master getHeight]]}
+}
+
+proc is_flop {master} {
+    dict exists $::scan_twins [$master getName]
+}
+
+# Cell area as it will be after scan replacement.
+proc scan_area {insts} {
+    set db [ord::get_db]
+    set area 0.0
+    foreach inst $insts {
+        set master [$inst getMaster]
+        if {![$master isCore]} continue
+        if {[is_flop $master]} {
+            set master [$db findMaster [dict get $::scan_twins [$master getName]]]
+        }
+        set area [expr {$area + [master_area $master]}]
+    }
+    return $area
+}
+
+proc macro_instances {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+# Find one SRAM by its master and its place in the hierarchy, whatever the
+# separator below the wrapper.
+proc find_sram {side wrapper} {
+    set master [dict get $::sram_masters $wrapper]
+    set found {}
+    foreach inst [macro_instances] {
+        if {[[$inst getMaster] getName] eq $master &&
+            [regexp "^u_core\\.u_side_${side}\\.${wrapper}\[./\]" [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        stage_fail "expected one $master for side $side $wrapper, found [llength $found]"
+    }
+    return [lindex $found 0]
+}
+
+# Lane channel height between the macros of one band, from the larger
+# side's lane logic at the channel's target density.
+proc lane_channel_height {channel_width} {
+    set largest 0.0
+    foreach region {lanes_a lanes_b} {
+        set insts {}
+        foreach pattern [dict get $::region_cells $region] {
+            lappend insts {*}[core_instances $pattern]
+        }
+        set area [expr {[scan_area $insts] * $::tree_repair_growth}]
+        set largest [expr {max($largest, $area)}]
+    }
+    set height [expr {$largest / $::lane_density / $channel_width + 2 * $::macro_halo}]
+    return [list $largest [snap_up $height $::row_height]]
+}
+
+# Heights of the SRAM rows in a core from y0 to y1. Side A's edge row lies
+# along the north edge and its row across the channel below it, and side B
+# mirrors them along the south edge.
+proc sram_rows {y0 y1 sram_height channel_height} {
+    set a_edge [expr {$y0 + [snap_down [expr {$y1 - $y0 - $sram_height}] $::row_height]}]
+    set a_across [expr {$y0 + [snap_down [expr {$a_edge - $channel_height - $sram_height - $y0}] $::row_height]}]
+    set b_across [expr {$y0 + [snap_up [expr {$sram_height + $channel_height}] $::row_height]}]
+    dict create a_edge $a_edge a_across $a_across b_edge $y0 b_across $b_across
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# Clock domain of a clock net: the clock pad that it comes from, through
+# buffers, inverters and clock gates. A gated clock belongs to its root.
+proc clock_domain {net} {
+    global domain_of_net
+    set path {}
+    set domain ""
+    while {$net ne "NULL"} {
+        set id [$net getId]
+        if {[info exists domain_of_net($id)]} {
+            set domain $domain_of_net($id)
+            break
+        }
+        lappend path $id
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {[[$inst getMaster] isPad]} {
+            regsub {^u_pad_} [$inst getName] {} domain
+            break
+        }
+        set next NULL
+        foreach pin {CLK A} {
+            set iterm [$inst findITerm $pin]
+            if {$iterm ne "NULL"} {
+                set next [$iterm getNet]
+                break
+            }
+        }
+        set net $next
+    }
+    foreach id $path {
+        set domain_of_net($id) $domain
+    }
+    return $domain
+}
+
+proc register_domain {inst} {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL"} {
+        set clock [$inst findITerm GATE_N]
+    }
+    clock_domain [$clock getNet]
+}
+
+# A register that takes its data from another clock domain, within a few
+# gates, or from a constant as a reset synchronizer does, may be the first
+# stage of a synchronizer.
+proc is_first_sync_stage {inst} {
+    set domain [register_domain $inst]
+    set net [[$inst findITerm D] getNet]
+    set driver [expr {$net eq "NULL" ? "NULL" : [net_driver $net]}]
+    if {$driver ne "NULL" && [regexp {^sg13g2_tie} [[[$driver getInst] getMaster] getName]]} {
+        return 1
+    }
+    set nets [list $net]
+    for {set depth 0} {$depth < $::sync_search_depth} {incr depth} {
+        set next {}
+        foreach net $nets {
+            if {$net eq "NULL"} continue
+            set driver [net_driver $net]
+            if {$driver eq "NULL"} continue
+            set source [$driver getInst]
+            if {[$source findITerm CLK] ne "NULL" || [$source findITerm GATE_N] ne "NULL"} {
+                if {[register_domain $source] ne $domain} {
+                    return 1
+                }
+                continue
+            }
+            foreach iterm [$source getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend next [$iterm getNet]
+                }
+            }
+        }
+        set nets $next
+    }
+    return 0
+}
+
+# Tie every supply pin to its net. The rules stay in the database, so a
+# stage that adds cells only calls global_connect again.
+proc connect_supplies {} {
+    add_global_connection -net VDD -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+    add_global_connection -net VDD -pin_pattern {^VDD!$}
+    add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+    add_global_connection -net VSS -pin_pattern {^VSS!$}
+    add_global_connection -net VDD -pin_pattern {^vdd$}
+    add_global_connection -net VSS -pin_pattern {^vss$}
+    add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
+    add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
+    global_connect
+}
+
+# Give each cell that belongs to no group the group of the region that it
+# stands in. The legalizer keeps such cells out of every region, and
+# buffers and lockup latches are born without a group.
+proc adopt_region_cells {} {
+    set block [ord::get_db_block]
+    set boxes {}
+    foreach region [$block getRegions] {
+        set group [lindex [$region getGroups] 0]
+        foreach box [$region getBoundaries] {
+            lappend boxes [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set adopted 0
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || ![[$inst getMaster] isCore] || [$inst isFixed]} continue
+        lassign [$inst getLocation] x y
+        foreach box $boxes {
+            lassign $box group x0 y0 x1 y1
+            if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+                $group addInst $inst
+                incr adopted
+                break
+            }
+        }
+    }
+    stage_message "$adopted new cells joined the region they stand in"
+}
+
+# Stage checks
+
+proc check_unconstrained {} {
+    utl::teeStringBegin
+    check_setup -verbose -unconstrained_endpoints
+    set text [utl::teeStringEnd]
+    if {[regexp {There (?:is|are) (\d+) unconstrained endpoint} $text -> count]} {
+        stage_fail "$count unconstrained endpoints"
+    }
+    stage_message "every endpoint is constrained"
+}
+
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set grid [[ord::get_db_tech] getManufacturingGrid]
+    set macros [macro_instances]
+    set faults 0
+    foreach inst $macros {
+        set name [$inst getName]
+        set box [$inst getBBox]
+        if {![$inst isFixed]} {
+            puts "  $name is not fixed"
+            incr faults
+        }
+        if {[$inst getOrient] ni $::allowed_orientations} {
+            puts "  $name has orientation [$inst getOrient]"
+            incr faults
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+            [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            puts "  $name leaves the core"
+            incr faults
+        }
+        lassign [$inst getLocation] x y
+        if {$x % $grid != 0 || $y % $grid != 0} {
+            puts "  $name is off the manufacturing grid"
+            incr faults
+        }
+        if {($x - [$core xMin]) % [dbu $::site_width] != 0 || ($y - [$core yMin]) % [dbu $::row_height] != 0} {
+            puts "  $name is off the placement grid"
+            incr faults
+        }
+        foreach other $macros {
+            if {[$inst getId] >= [$other getId]} continue
+            set next [$other getBBox]
+            if {[$box xMin] < [$next xMax] && [$next xMin] < [$box xMax] &&
+                [$box yMin] < [$next yMax] && [$next yMin] < [$box yMax]} {
+                puts "  $name overlaps [$other getName]"
+                incr faults
+            }
+        }
+    }
+    if {$faults > 0} {
+        stage_fail "$faults macro placement faults"
+    }
+    stage_message "[llength $macros] macros are legal"
+}
+
+proc check_supply_pins {} {
+    set open 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type ne "POWER" && $type ne "GROUND"} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![$net isSpecial]} {
+                if {$open < 10} {
+                    puts "  [$inst getName]/[[$iterm getMTerm] getName] is not on a supply net"
+                }
+                incr open
+            }
+        }
+    }
+    if {$open > 0} {
+        stage_fail "$open supply pins are unconnected"
+    }
+    stage_message "every supply pin is connected"
+}

@@ -1,0 +1,60 @@
+# Scan flop replacement
+
+source [file join [file dirname [info script]] common.tcl]
+
+open_stage 2_macros
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# Find the scan enable
+# The enable is not read before scan goes in, so its net may be missing.
+set scan_en [pad_core_net u_pad_scan_en p2c scan_en_core]
+
+# Swap every flop for its scan twin
+# The twin has the same pins plus SCD and SCE, so each flop is rebuilt under
+# its own name with its own nets and group. SCD stays open until the chains
+# are stitched after global placement.
+set swapped [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![is_flop $master]} continue
+    set name [$inst getName]
+    set twin [$db findMaster [dict get $scan_twins [$master getName]]]
+    set group [$inst getGroup]
+    set connections {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            lappend connections [[$iterm getMTerm] getName] $net
+        }
+    }
+    odb::dbInst_destroy $inst
+    set scan_flop [odb::dbInst_create $block $twin $name]
+    foreach {pin net} $connections {
+        [$scan_flop findITerm $pin] connect $net
+    }
+    [$scan_flop findITerm SCE] connect $scan_en
+    if {$group ne "NULL"} {
+        $group addInst $scan_flop
+    }
+    dict incr swapped [$twin getName]
+}
+dict for {name count} $swapped {
+    stage_message [format "%6d %s" $count $name]
+}
+
+# Report sequential cells left without a scan twin
+set plain {}
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(df|dl[hl]|sdfbb)} $name]} {
+        lappend plain "[$inst getName] ($name)"
+    }
+}
+if {[llength $plain] > 0} {
+    stage_message "[llength $plain] registers have no scan twin: [lrange $plain 0 9]"
+}
+
+connect_supplies
+check_supply_pins
+save_stage 3_scan_swap
