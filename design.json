@@ -59,7 +59,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 20,
+    "seconds": 15,
     "plusargs": [
       "+test=workload",
       "+test=echo",

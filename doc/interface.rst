@@ -467,8 +467,11 @@ decision. The BIST runs March C- (w0; up r0 w1; up r1 w0; down r0 w1; down
 r1 w0; r0) with data words of all zeros and all ones over all three SRAMs at
 once, first through port A and then through port B. It clears the side's
 done and fail bits when it starts, and sets done, and fail for each SRAM that
-read a wrong word, when it ends. The memory clear follows. A start while that
-side's BIST runs is ignored.
+read a wrong word, when it ends. The memory clear follows, and it returns
+the whole datapath of the side to its reset state, as after a reset: the
+tracked levels (``LEVEL`` reads 512 again), the pending impulse terms, the
+equalizer and the echo steps. A start while that side's BIST runs is
+ignored.
 
 Activation and deactivation
 ---------------------------
