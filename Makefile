@@ -63,6 +63,7 @@ all: ci-flow
 
 include tools/tools.mk
 -include flow/stages.mk
+-include flow/route_stages.mk
 
 synth: $(NETLIST) $(foreach mode,$(MODES),$(CHECK_DIR)/synth_$(mode).ok)
 

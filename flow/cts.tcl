@@ -2,7 +2,6 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-set block_threads [setting_from_env CTS_THREADS 4]
 set mode_files [list func $sdc_func shift [file join [file dirname $sdc_func] tynset_shift.sdc]]
 
 # Read the kit at both corners
@@ -14,7 +13,7 @@ proc fast_view {lib} {
 }
 set fast_libs [lmap lib $slow_libs {fast_view $lib}]
 
-set_thread_count $block_threads
+set_thread_count [setting_from_env CTS_THREADS 4]
 read_lef $tech_lef
 foreach lef $cell_lefs {
     read_lef $lef
@@ -39,22 +38,137 @@ foreach {mode sdc} $mode_files {
 set_layers
 
 proc report_scenes {label} {
-    foreach scene [lmap {mode sdc} $::mode_files {list ${mode}_slow ${mode}_fast}] {
-        set handle [sta::find_scene $scene]
-        stage_message [format "%s %s: setup %.3f ns (total %.3f), hold %.3f ns" $label $scene \
-            [expr {[sta::worst_slack_scene $handle max] * 1e9}] \
-            [expr {[sta::total_negative_slack_scene_cmd $handle max] * 1e9}] \
-            [expr {[sta::worst_slack_scene $handle min] * 1e9}]]
+    foreach {mode sdc} $::mode_files {
+        foreach corner {slow fast} {
+            set handle [sta::find_scene ${mode}_$corner]
+            stage_message [format "%s %s %s: setup %.3f ns (total %.3f), hold %.3f ns" $label $mode $corner \
+                [expr {[sta::worst_slack_scene $handle max] * 1e9}] \
+                [expr {[sta::total_negative_slack_scene_cmd $handle max] * 1e9}] \
+                [expr {[sta::worst_slack_scene $handle min] * 1e9}]]
+        }
     }
+}
+
+# SRAM pin side
+proc pins_face_north {inst} {
+    set box [$inst getBBox]
+    set sum 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+        set pin [$iterm getBBox]
+        incr sum [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        incr count
+    }
+    expr {$sum / $count > ([$box yMin] + [$box yMax]) / 2}
+}
+
+proc is_repeater {inst} {
+    regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]
+}
+
+proc output_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# Cells that reach an SRAM pin directly or through a chain of repeaters:
+# the driver of an input, or the loads of an output.
+proc sram_pin_cells {macro iterm} {
+    set found {}
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+        return $found
+    }
+    if {[$iterm isInputSignal]} {
+        while {[llength [$net getITerms]] == 2} {
+            set driver [net_driver $net]
+            if {$driver eq "NULL"} break
+            set inst [$driver getInst]
+            lappend found $inst
+            if {![is_repeater $inst]} break
+            set net [[$inst findITerm A] getNet]
+        }
+        return $found
+    }
+    set nets [list $net]
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        foreach load [$net getITerms] {
+            set inst [$load getInst]
+            if {$inst eq $macro || ![$load isInputSignal]} continue
+            lappend found $inst
+            set output [output_iterm $inst]
+            if {[is_repeater $inst] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+                lappend nets [$output getNet]
+            }
+        }
+    }
+    return $found
+}
+
+# Move every cell that serves an SRAM pin and stands behind the SRAM, or
+# far from the pin, to the pin side next to the pin. Repair buffers made
+# inside a placement region were legalized outside it, some behind an SRAM,
+# so that their nets detoured round it.
+proc pull_sram_cells {} {
+    set halo [dbu $::macro_halo]
+    set row [dbu $::row_height]
+    set reach [dbu $::sram_cell_reach]
+    set moved 0
+    foreach macro [macro_instances] {
+        set box [$macro getBBox]
+        set north [pins_face_north $macro]
+        set edge [expr {$north ? [$box yMax] + $halo + $row : [$box yMin] - $halo - 2 * $row}]
+        foreach iterm [$macro getITerms] {
+            if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+            set pin [$iterm getBBox]
+            set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+            foreach inst [sram_pin_cells $macro $iterm] {
+                if {[$inst isFixed]} continue
+                set cell [$inst getBBox]
+                set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+                set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
+                set behind [expr {$north ? $y < [$box yMax] : $y > [$box yMin]}]
+                if {!$behind && abs($x - $pin_x) + abs($y - $edge) <= $reach} continue
+                $inst setLocation [expr {$pin_x - [$cell getDX] / 2}] $edge
+                incr moved
+            }
+        }
+    }
+    return $moved
+}
+
+proc settle_sram_cells {label} {
+    set moved [pull_sram_cells]
+    stage_message "$label: $moved cells moved next to their SRAM pin"
+    detailed_placement
+}
+
+# Find the centre of the middle band
+set middle [$block findRegion middle]
+set box [lindex [$middle getBoundaries] 0]
+set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
+set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+# Release the placement regions
+# Every cell stands in its region by now. Cells made from here on belong to
+# no region, and the legalizer keeps such cells out of all regions, which
+# pushed repair buffers for the lanes out of their channel.
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
 }
 
 # Place the clock gates
 # The gates of both sides stand at the centre of the middle band, so that
 # each side's subtree starts where the root ends. Side A lies north.
-set middle [$block findRegion middle]
-set box [lindex [$middle getBoundaries] 0]
-set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
-set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
 set gate_offsets {
     u_gate_core_a {0 2}
     u_gate_core_b {0 -2}
@@ -72,12 +186,27 @@ foreach {gate offset} $gate_offsets {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
 }
-detailed_placement
+
+# Pull the placement's stray SRAM cells in and legalize
+set sram_cell_reach 100.0
+settle_sram_cells "placement"
 foreach {gate offset} $gate_offsets {
     set inst [$block findInst u_core.$gate.u_cell]
     lassign [$inst getLocation] x y
     stage_message [format "%s at %.1f %.1f" [$inst getName] [microns $x] [microns $y]]
 }
+
+# Start the core clock at the centre
+# A buffer at the centre of the middle band takes every load of the clock
+# pad, so that the trunk from the pad is one wire and the tree spreads from
+# the centre, next to the gates. The tree builder moves and copies a buffer
+# that it may touch, so the root is kept as placed.
+set pad_net [[[$block findInst u_pad_clk_core] findITerm p2c] getNet]
+set root [insert_buffer -buffer_cell sg13g2_buf_16 -net [$pad_net getName] \
+    -location [list [microns $centre_x] [microns $centre_y]] -buffer_name clk_core_root -net_name clk_core_root]
+detailed_placement
+set_dont_touch $root
+[$block findInst [get_full_name $root]] setPlacementStatus FIRM
 
 # Keep clock buffers off the SRAM pin edges
 # The lanes' supply hot spots lie along the pin edges, so the tree gets a
@@ -85,20 +214,54 @@ foreach {gate offset} $gate_offsets {
 # because the DOUT capture registers must stay where they are.
 proc pin_edge_strip {inst depth} {
     set box [$inst getBBox]
-    set sum 0
-    set count 0
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
-        set pin [$iterm getBBox]
-        incr sum [expr {([$pin yMin] + [$pin yMax]) / 2}]
-        incr count
-    }
     set halo [dbu $::macro_halo]
-    if {$sum / $count < ([$box yMin] + [$box yMax]) / 2} {
-        list [$box xMin] [expr {[$box yMin] - $halo - [dbu $depth]}] [$box xMax] [expr {[$box yMin] - $halo}]
-    } else {
+    if {[pins_face_north $inst]} {
         list [$box xMin] [expr {[$box yMax] + $halo}] [$box xMax] [expr {[$box yMax] + $halo + [dbu $depth]}]
+    } else {
+        list [$box xMin] [expr {[$box yMin] - $halo - [dbu $depth]}] [$box xMax] [expr {[$box yMin] - $halo}]
     }
+}
+
+proc count_in_strips {insts} {
+    set count 0
+    foreach inst $insts {
+        set cell [$inst getBBox]
+        set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+        set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
+        foreach strip $::strips {
+            lassign $strip x0 y0 x1 y1
+            if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+                incr count
+                break
+            }
+        }
+    }
+    return $count
+}
+
+# Push tree cells out of the strips, away from their SRAM, to the first
+# row beyond
+proc clear_strips {insts} {
+    set core_y [[[ord::get_db_block] getCoreArea] yMin]
+    set row [dbu $::row_height]
+    set moved 0
+    foreach inst $insts {
+        if {[count_in_strips [list $inst]] == 0} continue
+        set cell [$inst getBBox]
+        foreach strip $::strips {
+            lassign $strip x0 y0 x1 y1 north
+            if {[$cell xMax] <= $x0 || [$cell xMin] >= $x1 || [$cell yMax] <= $y0 || [$cell yMin] >= $y1} continue
+            if {$north} {
+                set y [expr {$core_y + int(ceil(double($y1 - $core_y) / $row)) * $row}]
+            } else {
+                set y [expr {$core_y + int(floor(double($y0 - [$cell getDY] - $core_y) / $row)) * $row}]
+            }
+            $inst setLocation [$cell xMin] $y
+            incr moved
+            break
+        }
+    }
+    return $moved
 }
 
 set clock_keepout 30.0
@@ -106,7 +269,7 @@ set strips {}
 set blockages {}
 foreach inst [macro_instances] {
     set strip [pin_edge_strip $inst $clock_keepout]
-    lappend strips $strip
+    lappend strips [concat $strip [pins_face_north $inst]]
     lappend blockages [create_blockage -region [lmap value $strip {microns $value}]]
 }
 
@@ -131,25 +294,23 @@ foreach blockage $blockages {
     odb::dbBlockage_destroy $blockage
 }
 
-set tree_cells {}
+set tree_names {}
 foreach inst [$block getInsts] {
     if {![dict exists $before [$inst getName]]} {
-        lappend tree_cells $inst
+        lappend tree_names [$inst getName]
     }
 }
-set in_strips 0
-foreach inst $tree_cells {
-    set cell [$inst getBBox]
-    foreach strip $strips {
-        lassign $strip x0 y0 x1 y1
-        if {[$cell xMax] > $x0 && [$cell xMin] < $x1 && [$cell yMax] > $y0 && [$cell yMin] < $y1} {
-            incr in_strips
-            break
+proc tree_cells {} {
+    set found {}
+    foreach name $::tree_names {
+        set inst [[ord::get_db_block] findInst $name]
+        if {$inst ne "NULL"} {
+            lappend found $inst
         }
     }
+    return $found
 }
-stage_message "[llength $tree_cells] tree cells, $in_strips of them along an SRAM pin edge"
-adopt_region_cells
+stage_message "[llength $tree_names] tree cells, [count_in_strips [tree_cells]] of them along an SRAM pin edge"
 detailed_placement
 
 # Time the tree
@@ -166,4 +327,78 @@ report_scenes "after the tree"
 file mkdir $results_dir/reports
 report_cts -out_file $results_dir/reports/8_cts_tree.rpt
 
+# Compare each SRAM clock pin with its DOUT capture registers
+# The tree builder hangs the SRAMs on the register tree. Should it ever
+# build them a tree of their own, their clock pins must be rehung on the
+# leaves of their capture registers.
+proc clock_arrival {pin} {
+    get_property [get_pins $pin] arrival_max_rise
+}
+
+set sram_clock_spread 0.1
+set_mode func
+foreach inst [macro_instances] {
+    set name [$inst getName]
+    set capture {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![string match "*_DOUT*" [[$iterm getMTerm] getName]] || $net eq "NULL"} continue
+        foreach load [$net getITerms] {
+            set register [$load getInst]
+            if {[$register findITerm CLK] ne "NULL"} {
+                lappend capture [clock_arrival [$register getName]/CLK]
+            }
+        }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$capture] / [llength $capture]}]
+    set sram_clock [expr {max([clock_arrival $name/A_CLK], [clock_arrival $name/B_CLK])}]
+    stage_message [format "%s clock at %.3f ns, its %d capture registers at %.3f ns on average" \
+        $name $sram_clock [llength $capture] $mean]
+    if {abs($sram_clock - $mean) > $sram_clock_spread} {
+        stage_fail "the clock of $name is more than $sram_clock_spread ns away from its capture registers"
+    }
+}
+
+# Repair the loads of the tree
+repair_design
+settle_sram_cells "load repair"
+
+# Repair setup and hold
+# Setup keeps 0.3 ns in hand, since it reads worse at global route than
+# here. The SRAM clock pins get 0.1 ns more hold uncertainty than the
+# constraints give, because the SRAMs' hold time is long and the estimate
+# before routing falls short there.
+set setup_margin 0.3
+set hold_margin 0.03
+set sram_hold_uncertainty 0.15
+set sram_clock_pins [get_pins -of_objects [get_cells [lmap inst [macro_instances] {$inst getName}]] -filter "name =~ *_CLK"]
+foreach {mode sdc} $mode_files {
+    set_mode $mode
+    set_clock_uncertainty -hold $sram_hold_uncertainty $sram_clock_pins
+}
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+stage_message "timing repair: [clear_strips [tree_cells]] tree cells moved off the SRAM pin edges"
+settle_sram_cells "timing repair"
+estimate_parasitics -placement
+report_scenes "after repair"
+
+# Check the stage
+set stray [pull_sram_cells]
+if {$stray > 0} {
+    stage_fail "$stray cells that serve an SRAM pin stand far from it"
+}
+set stray [count_in_strips [tree_cells]]
+if {$stray > 0} {
+    stage_fail "$stray clock tree cells stand along an SRAM pin edge"
+}
+check_placement -verbose
+connect_supplies
+check_supply_pins
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+foreach {mode sdc} $mode_files {
+    set_mode $mode
+    check_unconstrained
+}
 save_stage 8_cts

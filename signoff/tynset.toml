@@ -111,3 +111,5 @@ reason = "The symbol words are held for 28 AFE clocks after the symbol toggle, a
 
 [power]
 workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
