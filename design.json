@@ -59,7 +59,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 15,
+    "seconds": 17,
     "plusargs": [
       "+test=workload",
       "+test=echo",

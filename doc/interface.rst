@@ -443,6 +443,12 @@ clock after ``rst_n`` rises. Until then the ports ignore their inputs and
 drive their outputs low, and ``ring_dout`` stays low until the response to
 the first command frame.
 
+With ``test_mode`` high the reset synchronizers pass ``rst_n`` straight
+through, so every clock domain leaves reset as soon as ``rst_n`` rises and a
+port can take a sync on the first rising edge of its clock after that.
+``SOFT_RESET`` then has no effect on the side, although the bit is still
+written and read back, so that every reset in test mode comes from the pin.
+
 While a side is in soft reset its AFE port ignores ``adc_data`` and
 ``adc_sync`` and drives ``dac_data`` and ``dac_sync`` low, its framer slots
 are zero with valid low, and its transmit slots are ignored. After the reset

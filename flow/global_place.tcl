@@ -46,7 +46,7 @@ proc build_reset_tree {net} {
         foreach group [split_sinks $sinks $::reset_tree_fanout] {
             set name "reset_tree_[$net getId]_${level}_$count"
             set buffer [odb::dbInst_create $block $master $name]
-            set output [odb::dbNet_create $block $name]
+            set output [odb::dbNet_create $block ${name}_out]
             set xs [lmap sink $group {lindex $sink 1}]
             set ys [lmap sink $group {lindex $sink 2}]
             set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] - [$master getWidth] / 2}]

@@ -15,7 +15,8 @@ set scale [expr {double([$block getDbUnitsPerMicron])}]
 
 # Draw the whole die
 # The cell rails are hidden, since they cover the cells.
-save_image -width 1200 -display_option {Layers/Metal1 false} $image_file
+set image_width [setting_from_env IMAGE_WIDTH 1200]
+save_image -width $image_width -display_option {Layers/Metal1 false} $image_file
 puts "tynset: wrote $image_file"
 
 # Draw the density of each region

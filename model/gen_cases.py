@@ -2,7 +2,7 @@
 
 import argparse
 import sys
-from dataclasses import dataclass
+from dataclasses import dataclass, replace
 from pathlib import Path
 
 import numpy as np
@@ -295,6 +295,46 @@ def case_settings(folder, ffe_taps):
               f"soft decisions from symbol {first_y}, in {len(differ)} symbols")
 
 
+# One setting changes at each of these symbols, written to an active side during
+# the pass before. Each change must alter the decisions if it lands one pass early
+# or late, so that a setting taken in the middle of a pass can't go unseen.
+PASS_CHANGES = ((30, "mu_echo", 0x3000), (33, "thresh", 0x10), (36, "clip", 0x04),
+                (39, "mu_ffe", 0x0400))
+
+
+def pass_periods(changes):
+    periods = [Period(0, DEFAULTS, True)]
+    settings = DEFAULTS
+    for index, name, value in changes:
+        settings = replace(settings, **{name: value})
+        periods.append(Period(index, settings, False))
+    return periods
+
+
+def case_settings_pass(folder, ffe_taps):
+    rng = np.random.default_rng(6616)
+    count = 60
+    x, levels, echo, far = echo_line(rng, count, ffe_taps)
+    stream, clamped = adc(echo + far)
+    r0, r1 = stream[0::2], stream[1::2]
+    print(f"settings_pass: {count} symbols, changes at symbols "
+          f"{[index for index, _, _ in PASS_CHANGES]}, {clamped} samples clamped")
+    results = write_case(folder, "settings_pass", r0, r1, x, pass_periods(PASS_CHANGES), ffe_taps)
+
+    # every change shows if it lands one pass away from its symbol
+    for k, (index, name, value) in enumerate(PASS_CHANGES):
+        for shift in (-1, 1):
+            moved = list(PASS_CHANGES)
+            moved[k] = (index + shift, name, value)
+            other, _ = run_model(r0, r1, x, pass_periods(moved), ffe_taps)
+            differ = [n for n in range(count)
+                      if (other[n].y, other[n].impulse) != (results[n].y, results[n].impulse)]
+            if not differ:
+                raise RuntimeError(f"settings_pass: {name} at symbol {index + shift} gives the same decisions")
+            print(f"  {name} at symbol {index + shift}: decisions differ from symbol {differ[0]} on, "
+                  f"in {len(differ)} symbols")
+
+
 # long run in the model alone
 
 def long_run(count, ffe_taps, far_start, phases, window):
@@ -360,6 +400,7 @@ def main():
     case_train(args.out, ffe_taps)
     case_virus(args.out, ffe_taps)
     case_settings(args.out, ffe_taps)
+    case_settings_pass(args.out, ffe_taps)
     print("done")
 
 

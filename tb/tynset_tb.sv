@@ -8,6 +8,7 @@ module tynset_tb;
   localparam int MAX_FRAMES = 2048;
   localparam int MAX_SYMBOLS = 512;
   localparam int VARIANTS = 5;
+  localparam int MAX_SETTINGS = 8;
   localparam realtime NEVER = 1.0e12;
   localparam int NO_EDGE = 32'h3fff_ffff;
 
@@ -19,7 +20,8 @@ module tynset_tb;
   localparam int CASE_VIRUS_B = 4;
   localparam int CASE_SETTINGS_INACTIVE = 5;
   localparam int CASE_SETTINGS_RESET = 6;
-  localparam int CASES = 7;
+  localparam int CASE_SETTINGS_PASS = 7;
+  localparam int CASES = 8;
 
   // frame plan
   localparam int NONE = -1;
@@ -151,6 +153,7 @@ module tynset_tb;
   logic ring_din = 1'b0;
   wire ring_dout;
   wire [1:0] alarm;
+  logic test_mode = 1'b0;
   wire [1:0] scan_out;
 
   tynset_chip dut (
@@ -174,7 +177,7 @@ module tynset_tb;
     .ring_dout(ring_dout),
     .alarm_a(alarm[0]),
     .alarm_b(alarm[1]),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_en(1'b0),
     .scan_in(2'b00),
     .scan_out(scan_out)
@@ -208,11 +211,11 @@ module tynset_tb;
 
   // vectors
   logic [75:0] case_symbols [CASES][MAX_SYMBOLS];
-  logic [71:0] case_settings [CASES][4];
+  logic [71:0] case_settings [CASES][MAX_SETTINGS];
   int case_length [CASES];
   int case_setting_count [CASES];
   logic [75:0] load_symbols [MAX_SYMBOLS];
-  logic [71:0] load_settings [4];
+  logic [71:0] load_settings [MAX_SETTINGS];
 
   // ADC ports and their plan
   int adc_frame [2];
@@ -277,6 +280,7 @@ module tynset_tb;
   realtime expected_clear_at [2];
   window_t resets [2][$];
   clear_t chip_resets [$];
+  bit chip_bypass [$];
   pass_t passes [2][$];
   event_t events [2][$];
   clear_t status_clears [2][$];
@@ -399,7 +403,7 @@ module tynset_tb;
 
   task automatic load_case(int c, string name);
     for (int i = 0; i < MAX_SYMBOLS; i++) load_symbols[i] = '1;
-    for (int i = 0; i < 4; i++) load_settings[i] = '1;
+    for (int i = 0; i < MAX_SETTINGS; i++) load_settings[i] = '1;
     $readmemh({"tests/cases/", name, ".hex"}, load_symbols);
     $readmemh({"tests/cases/", name, ".set"}, load_settings);
     case_length[c] = 0;
@@ -408,7 +412,7 @@ module tynset_tb;
       if (load_symbols[i] !== '1 && case_length[c] == i) case_length[c] = i + 1;
     end
     case_setting_count[c] = 0;
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < MAX_SETTINGS; i++) begin
       case_settings[c][i] = load_settings[i];
       if (load_settings[i] !== '1 && case_setting_count[c] == i) case_setting_count[c] = i + 1;
     end
@@ -471,6 +475,7 @@ module tynset_tb;
     foreach (chip_resets[k]) begin
       realtime held_to;
       if (chip_resets[k].to_time >= NEVER) held_to = NEVER;
+      else if (chip_bypass[k]) held_to = chip_resets[k].to_time;
       else if (domain == 0) held_to = afe_time(afe_edge_after(chip_resets[k].to_time) + 1) + 0.001;
       else held_to = ring_time(ring_edge_after(chip_resets[k].to_time) + 1) + 0.001;
       if (t >= chip_resets[k].from_time && t < held_to) state = HELD;
@@ -1242,8 +1247,8 @@ module tynset_tb;
         if (c.write) begin
           logic [15:0] prior = setting[s][index];
           setting[s][index] = c.data & setting_mask(index);
-          if (index == REG_CTRL && !prior[1] && setting[s][index][1]) soft_reset_asserted(s, t31);
-          if (index == REG_CTRL && prior[1] && !setting[s][index][1]) soft_reset_released(s, t31);
+          if (index == REG_CTRL && !test_mode && !prior[1] && setting[s][index][1]) soft_reset_asserted(s, t31);
+          if (index == REG_CTRL && !test_mode && prior[1] && !setting[s][index][1]) soft_reset_released(s, t31);
         end
         r.value = setting[s][index];
       end else if (index == REG_STATUS) begin
@@ -1529,7 +1534,7 @@ module tynset_tb;
     end
 
   always @(negedge clk_core)
-    if (checking && scan_out != 2'b00) mismatch($sformatf("scan_out is %b at %0.1f ns with test_mode low", scan_out, $realtime));
+    if (checking && !test_mode && scan_out != 2'b00) mismatch($sformatf("scan_out is %b at %0.1f ns with test_mode low", scan_out, $realtime));
 
   function automatic int ring_issue(bit write, logic [6:0] addr, logic [15:0] data, realtime at, int cut);
     command_t c;
@@ -1599,6 +1604,7 @@ module tynset_tb;
     c.from_time = t;
     c.to_time = NEVER;
     chip_resets.push_back(c);
+    chip_bypass.push_back(test_mode);
     model_reset();
     ring_queue.delete();
     ring_done_id = ring_next_id - 1;
@@ -1628,23 +1634,28 @@ module tynset_tb;
     rst_n = 1'b1;
     $display("bench: %0.1f ns rst_n released", t);
     chip_resets[$].to_time = t;
+    chip_bypass[$] = test_mode;
     for (int s = 0; s < 2; s++) begin
-      push_step(1'b0, s, t + 256 * core_period, t + 320 * core_period, 1'b1);
+      push_step(1'b0, s, t + (test_mode ? 254 : 256) * core_period, t + 320 * core_period, 1'b1);
       clear_status_at(s, t, t + 3 * core_period, 1'b1);
       base_pass(s, t + 3 * core_period);
     end
   endtask
 
-  // start the serial ports on their third clock after rst_n rose, plus offsets
   task automatic ports_start(int psi_a, int psi_b, int frm_off, int ring_off);
-    realtime t = chip_resets[$].to_time;
-    int first = afe_edge_after(t) + 2;
+    ports_start_at(chip_resets[$].to_time, psi_a, psi_b, frm_off, ring_off);
+  endtask
+
+  // start the serial ports on their third clock after rst_n rises at t, or on the first in test mode, plus offsets
+  task automatic ports_start_at(realtime t, int psi_a, int psi_b, int frm_off, int ring_off);
+    int lag = test_mode ? 0 : 2;
+    int first = afe_edge_after(t) + lag;
     int a_off = ((frm_off + 11 - psi_a) % 32 + 32) % 32;
     int b_off = ((frm_off + 23 - psi_b) % 32 + 32) % 32;
     frm_next_edge = first + frm_off;
     adc_next_edge[0] = first + a_off;
     adc_next_edge[1] = first + b_off;
-    ring_next_edge = ring_edge_after(t) + 2 + ring_off;
+    ring_next_edge = ring_edge_after(t) + lag + ring_off;
   endtask
 
   task automatic chip_reset_pulse(realtime length);
@@ -1845,7 +1856,47 @@ module tynset_tb;
     drain();
     read_side(0);
     read_side(1);
+
+    // A restarts and takes one setting in the middle of each of four passes
+    ring_write(side_addr(0, REG_CTRL), CTRL_SOFT_RESET);
+    write_settings(0, CASE_SETTINGS_PASS, 0, -1);
+    ring_write(side_addr(0, REG_CTRL), 16'h0000);
+    wait_ready(0);
+    activate(0, CASE_SETTINGS_PASS, 0, first[0]);
+    for (int k = 1; k < case_setting_count[CASE_SETTINGS_PASS]; k++) write_mid_pass(0, CASE_SETTINGS_PASS, k);
+    finish_after(0, first[0], case_length[CASE_SETTINGS_PASS], 12);
+    drain();
+    read_side(0);
     finish_ring();
+  endtask
+
+  // write the one setting that changes at line k of case c in the middle of the pass before
+  task automatic write_mid_pass(int s, int c, int k);
+    int order [4] = '{REG_MU_ECHO, REG_MU_FFE, REG_THRESH, REG_CLIP};
+    int symbol = case_setting_index(c, k) - 1;
+    int index = -1;
+    int m = adc_frame[s];
+    realtime t29;
+    realtime done;
+    foreach (order[j])
+      if (case_setting(c, k, order[j]) != case_setting(c, k - 1, order[j])) begin
+        if (index >= 0) plan_fault($sformatf("line %0d of case %0d changes more than one setting", k, c));
+        index = order[j];
+      end
+    while (m < MAX_FRAMES - 1 && !(plan_case[s][m] == c && plan_index[s][m] == symbol)) m++;
+    if (index < 0 || m <= adc_frame[s]) begin
+      plan_fault($sformatf("no pass found for line %0d of case %0d", k, c));
+      return;
+    end
+
+    // The pass starts a few core cycles after position 29 and copies its settings then,
+    // so land the write about 90 cycles in, far from both copies.
+    t29 = afe_time(start_pred(s, m) + 29);
+    ring_write_at(side_addr(s, index), case_setting(c, k, index), t29 + 90 * core_period, done);
+    $display("bench: %0.1f ns side %s register %0d written %0.0f core cycles into the pass of symbol %0d",
+             done, side_name(s), index, (done - t29) / core_period, symbol);
+    if (done - t29 < 60 * core_period || done - t29 > 200 * core_period)
+      plan_fault($sformatf("setting write landed %0.0f core cycles after position 29", (done - t29) / core_period));
   endtask
 
   // poll BIST_STATUS until the side's done bits are set, with the side's STATUS read now and then
@@ -2175,7 +2226,44 @@ module tynset_tb;
     drain();
     read_side(0);
     read_side(1);
+    test_mode_reset();
     finish_ring();
+  endtask
+
+  // rst_n with test_mode high, then SOFT_RESET written to both running sides
+  task automatic test_mode_reset();
+    int first [2];
+    int id;
+    realtime release_at;
+    ring_wait_idle();
+    chip_reset_assert();
+    test_mode = 1'b1;
+
+    // plan a ring frame, ADC frames and a framer frame from the first clock after rst_n rises
+    release_at = clear_of_edges($realtime + 200.0);
+    ports_start_at(release_at, 11, 23, 0, 0);
+    id = ring_issue(1'b0, ADDR_CHIP_ID, 16'd0, 0.0, 0);
+    $display("bench: test mode, first ring frame on ring edge %0d, ADC and framer syncs on AFE edge %0d",
+             ring_next_edge, frm_next_edge);
+    #(release_at - $realtime);
+    chip_reset_release();
+    ring_wait(id);
+    ring_read(side_addr(0, REG_STATUS));
+
+    // run both sides on the echo case
+    activate(0, CASE_ECHO, 0, first[0]);
+    activate(1, CASE_ECHO, 0, first[1]);
+    wait_frame(0, first[0] + 6);
+
+    // write SOFT_RESET, which test mode masks, so both sides keep deciding
+    for (int s = 0; s < 2; s++) ring_write(side_addr(s, REG_CTRL), CTRL_ACTIVE | CTRL_SOFT_RESET);
+    read_side(0);
+    for (int s = 0; s < 2; s++) ring_write(side_addr(s, REG_CTRL), CTRL_ACTIVE);
+    finish_after(0, first[0], 24, 12);
+    finish_after(1, first[1], 24, 20);
+    drain();
+    read_side(0);
+    read_side(1);
   endtask
 
   task automatic run_regs();
@@ -2379,6 +2467,7 @@ module tynset_tb;
     load_case(CASE_VIRUS_B, "virus_b");
     load_case(CASE_SETTINGS_INACTIVE, "settings_inactive");
     load_case(CASE_SETTINGS_RESET, "settings_reset");
+    load_case(CASE_SETTINGS_PASS, "settings_pass");
     model_reset();
     response_last = empty_response();
     response_shown = empty_response();
