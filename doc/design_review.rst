@@ -5,8 +5,9 @@ The plan of Tynset-EC was reviewed against the requirements before design
 work started, by working concrete cases through it and recomputing its
 budgets. Each row gives a fault shown by a failing case, the fix now in the
 specification or the interface, and the bench run or layout run that covers
-it. Rows R1 to R9 come from the review of the first plan and rows E1 to E5
-from the review of the revised plan. Severity is high where the chip would
+it. Rows R1 to R9 come from the review of the first plan, rows E1 to E5
+from the review of the revised plan, and rows M1 and M2 from the reference
+model's runs. Severity is high where the chip would
 fail in normal use, medium where a mode, a corner case or the layout would
 fail, and low where only a sign-off check would.
 
@@ -166,3 +167,25 @@ fail, and low where only a sign-off check would.
        limit with the same clip factor (specification, *Datapath
        arithmetic*).
      - the echo case of the model, and bench run echo
+   * - M1
+     - The tracked levels ``L`` and ``Le`` rounded their update down, so on
+       a quiet line they settled below the mean residual and reached 0 once
+       it stayed under about 32. Every non-zero sample was then flagged as
+       an impulse and the clip limit was 0, which froze the echo update
+       (712 of 1,000 symbols flagged in a silent phase of the model's long
+       run).
+     - high
+     - Both updates add a rounding term of 16 before the shift, which keeps
+       each level at 16 or above (specification, *Datapath arithmetic*).
+     - the model's own check (level floor), and every bench run that
+       compares ``LEVEL``
+   * - M2
+     - The plan left open what a BIST run does to the side's datapath words
+       outside the SRAMs (levels, pending terms, equalizer, steps). The
+       model kept them and the RTL reset them, so ``LEVEL`` after a BIST
+       run differed.
+     - low
+     - The memory clear after a BIST run returns the whole datapath to its
+       reset state, as after a reset (specification, *State after a BIST
+       run*, and interface, *Memory clear and BIST*).
+     - bench run bist
