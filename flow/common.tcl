@@ -27,13 +27,15 @@ proc snap_up {value step} {
     expr {ceil($value / $step - 1e-6) * $step}
 }
 
-proc read_kit {} {
+proc read_kit {{corners slow}} {
     read_lef $::tech_lef
     foreach lef $::cell_lefs {
         read_lef $lef
     }
-    foreach lib $::slow_libs {
-        read_liberty $lib
+    foreach corner $corners {
+        foreach lib [set ::${corner}_libs] {
+            read_liberty $lib
+        }
     }
 }
 
@@ -53,6 +55,29 @@ proc read_constraints {sdc} {
     set_timing_derate -early $::derate_early
     set_timing_derate -late $::derate_late
     source $::rc_script
+}
+
+proc define_mode_scenes {} {
+    foreach {mode sdc} $::mode_files {
+        define_scene ${mode}_slow -mode $mode -liberty $::slow_libs
+        define_scene ${mode}_fast -mode $mode -liberty $::fast_libs
+    }
+}
+
+proc report_scenes {label} {
+    foreach {mode sdc} $::mode_files {
+        foreach corner {slow fast} {
+            set handle [sta::find_scene ${mode}_$corner]
+            stage_message [format "%s %s %s: setup %.3f ns (total %.3f), hold %.3f ns" $label $mode $corner \
+                [expr {[sta::worst_slack_scene $handle max] * 1e9}] \
+                [expr {[sta::total_negative_slack_scene_cmd $handle max] * 1e9}] \
+                [expr {[sta::worst_slack_scene $handle min] * 1e9}]]
+        }
+    }
+}
+
+proc sram_clock_pins {} {
+    get_pins -of_objects [get_cells [lmap inst [macro_instances] {$inst getName}]] -filter "name =~ *_CLK"
 }
 
 proc set_layers {} {
@@ -180,6 +205,106 @@ proc sram_rows {y0 y1 sram_height channel_height} {
     set a_across [expr {$y0 + [snap_down [expr {$a_edge - $channel_height - $sram_height - $y0}] $::row_height]}]
     set b_across [expr {$y0 + [snap_up [expr {$sram_height + $channel_height}] $::row_height]}]
     dict create a_edge $a_edge a_across $a_across b_edge $y0 b_across $b_across
+}
+
+# SRAM pin side
+proc pins_face_north {inst} {
+    set box [$inst getBBox]
+    set sum 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+        set pin [$iterm getBBox]
+        incr sum [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        incr count
+    }
+    expr {$sum / $count > ([$box yMin] + [$box yMax]) / 2}
+}
+
+proc is_repeater {inst} {
+    regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]
+}
+
+proc output_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# Cells that reach an SRAM pin directly or through a chain of repeaters:
+# the driver of an input, or the loads of an output.
+proc sram_pin_cells {macro iterm} {
+    set found {}
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+        return $found
+    }
+    if {[$iterm isInputSignal]} {
+        while {[llength [$net getITerms]] == 2} {
+            set driver [net_driver $net]
+            if {$driver eq "NULL"} break
+            set inst [$driver getInst]
+            lappend found $inst
+            if {![is_repeater $inst]} break
+            set net [[$inst findITerm A] getNet]
+        }
+        return $found
+    }
+    set nets [list $net]
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        foreach load [$net getITerms] {
+            set inst [$load getInst]
+            if {$inst eq $macro || ![$load isInputSignal]} continue
+            lappend found $inst
+            set output [output_iterm $inst]
+            if {[is_repeater $inst] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+                lappend nets [$output getNet]
+            }
+        }
+    }
+    return $found
+}
+
+# Move every cell that serves an SRAM pin and stands behind the SRAM, or
+# far from the pin, to the pin side next to the pin. Repair buffers made
+# inside a placement region were legalized outside it, some behind an SRAM,
+# so that their nets detoured round it.
+proc pull_sram_cells {} {
+    set halo [dbu $::macro_halo]
+    set row [dbu $::row_height]
+    set reach [dbu $::sram_cell_reach]
+    set moved 0
+    foreach macro [macro_instances] {
+        set box [$macro getBBox]
+        set north [pins_face_north $macro]
+        set edge [expr {$north ? [$box yMax] + $halo + $row : [$box yMin] - $halo - 2 * $row}]
+        foreach iterm [$macro getITerms] {
+            if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+            set pin [$iterm getBBox]
+            set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+            foreach inst [sram_pin_cells $macro $iterm] {
+                if {[$inst isFixed]} continue
+                set cell [$inst getBBox]
+                set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+                set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
+                set behind [expr {$north ? $y < [$box yMax] : $y > [$box yMin]}]
+                if {!$behind && abs($x - $pin_x) + abs($y - $edge) <= $reach} continue
+                $inst setLocation [expr {$pin_x - [$cell getDX] / 2}] $edge
+                incr moved
+            }
+        }
+    }
+    return $moved
+}
+
+proc settle_sram_cells {label} {
+    set moved [pull_sram_cells]
+    stage_message "$label: $moved cells moved next to their SRAM pin"
+    detailed_placement
 }
 
 proc net_driver {net} {
@@ -323,6 +448,13 @@ proc check_unconstrained {} {
         stage_fail "$count unconstrained endpoints"
     }
     stage_message "every endpoint is constrained"
+}
+
+proc check_sram_cells {} {
+    set stray [pull_sram_cells]
+    if {$stray > 0} {
+        stage_fail "$stray cells that serve an SRAM pin stand far from it"
+    }
 }
 
 proc check_macros {} {

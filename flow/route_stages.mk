@@ -18,27 +18,14 @@ gds: $(LAYOUT_DIR)/final.gds
 views: $(DESIGN_VIEWS) $(CORNER_VIEWS)
 layout-final: gds views
 
-# Run one stage and report its time: $(1) is its script, $(2) further
-# variables, $(3) the name of its log, if not the script's, and $(4) the
-# tool, if not the router.
-define route_stage
-	@mkdir -p $(LAYOUT_DIR)/logs
-	@echo "layout: $(or $(3),$(1))"
-	@start=$$(date +%s); \
-	$(LAYOUT_ENV) $(2) $(or $(4),$(PNR_RUN)) flow/$(1).tcl > $(LAYOUT_DIR)/logs/$(or $(3),$(1)).log 2>&1 \
-	  || { tail -30 $(LAYOUT_DIR)/logs/$(or $(3),$(1)).log; exit 1; }; \
-	grep "^tynset:" $(LAYOUT_DIR)/logs/$(or $(3),$(1)).log | grep -v "tynset: wrote" || true; \
-	echo "layout: $(or $(3),$(1)) took $$(( $$(date +%s) - start )) s"
-endef
-
 $(LAYOUT_DIR)/8_cts.odb: $(LAYOUT_DIR)/7_place.odb flow/cts.tcl $(ROUTE_SDC_FILES) $(LAYOUT_SETTINGS)
-	$(call route_stage,cts,CTS_THREADS=4)
+	$(call layout_stage,cts,CTS_THREADS=4)
 
-$(LAYOUT_DIR)/9_route.odb: $(LAYOUT_DIR)/8_cts.odb flow/route.tcl $(ROUTE_SDC_FILES)
-	$(call route_stage,route,ROUTE_THREADS=8)
+$(LAYOUT_DIR)/9_route.odb: $(LAYOUT_DIR)/8_cts.odb flow/route.tcl $(ROUTE_SDC_FILES) $(LAYOUT_SETTINGS)
+	$(call layout_stage,route,ROUTE_THREADS=8)
 
 $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def &: $(LAYOUT_DIR)/9_route.odb flow/finish.tcl
-	$(call route_stage,finish,FINISH_THREADS=4)
+	$(call layout_stage,finish,FINISH_THREADS=4)
 
 # The stream-out reads the DEF, since the open tools cannot read the
 # router's database.
@@ -57,7 +44,7 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/gds.py
 # router's extraction counts the pads' pin metal as wire (1.5 pF on each
 # pad net) on top of the capacitance that the pads' Liberty gives.
 $(VIEW_DIR)/tynset_chip_%.lib: $(LAYOUT_DIR)/final.def flow/views.tcl $(ROUTE_SDC_FILES)
-	$(call route_stage,views,VIEW_CORNER=$* VIEW_THREADS=4,views_$*,$(OPENROAD) -exit -no_splash)
+	$(call layout_stage,views,VIEW_CORNER=$* VIEW_THREADS=4,views_$*,$(OPENROAD) -exit -no_splash)
 
 $(DESIGN_VIEWS): $(LAYOUT_DIR)/final.def flow/views.tcl $(ROUTE_SDC_FILES)
-	$(call route_stage,views,VIEW_THREADS=4,views_design)
+	$(call layout_stage,views,VIEW_THREADS=4,views_design)

@@ -36,9 +36,23 @@ set row_height 3.78
 set track_pitch_x 0.48
 set track_pitch_y 0.42
 
+# Fast corner
+# The fast views are the slow ones renamed. The SRAMs have no fast view at
+# -40 C, so their -55 C view stands in.
+set fast_libs [lmap lib $slow_libs {
+    string map {slow_1p08V_3p0V_125C fast_1p32V_3p6V_m40C _bm_bist_slow_1p08V_125C _bm_bist_fast_1p32V_m55C
+                slow_1p08V_125C fast_1p32V_m40C} $lib
+}]
+
 # Timing
+# From the clock tree on, the functional mode stands for the memory BIST
+# mode, whose constraints are the same. The SRAM clock pins get 0.1 ns more
+# hold uncertainty than the constraints give, because the SRAMs' hold time
+# is long and the estimate before routing falls short there.
 set derate_early 0.95
 set derate_late 1.05
+set mode_files [list func $sdc_func shift [file join [file dirname $sdc_func] tynset_shift.sdc]]
+set sram_hold_uncertainty 0.15
 
 # Floorplan
 # Scan twins are counted exactly from the netlist. Clock tree and repair
@@ -82,6 +96,7 @@ set macro_halo 20.0
 set macro_gap 40.0
 set lane_density 0.65
 set allowed_orientations {R0 MX}
+set sram_cell_reach 100.0
 
 # Regions
 # Patterns match instance names below u_core. A region with no cells is

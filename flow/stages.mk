@@ -31,36 +31,35 @@ place: $(PLACED_DEF)
 place-reports: $(LAYOUT_DIR)/reports/7_place_func.rpt $(LAYOUT_DIR)/reports/7_place_mbist.rpt
 layout-image: $(LAYOUT_IMAGE)
 
-# Run one stage: $(1) is its script, $(2) further variables and $(3) the
-# name of its log, if not the script's.
+# Run one stage and report its time: $(1) is its script, $(2) further
+# variables, $(3) the name of its log, if not the script's, and $(4) the
+# tool, if not the router.
 define layout_stage
 	@mkdir -p $(LAYOUT_DIR)/logs
 	@echo "layout: $(or $(3),$(1))"
-	@$(LAYOUT_ENV) $(2) $(PNR_RUN) flow/$(1).tcl > $(LAYOUT_DIR)/logs/$(or $(3),$(1)).log 2>&1 \
-	  || { tail -30 $(LAYOUT_DIR)/logs/$(or $(3),$(1)).log; exit 1; }
-	@grep "^tynset:" $(LAYOUT_DIR)/logs/$(or $(3),$(1)).log | grep -v "tynset: wrote" || true
+	@start=$$(date +%s); \
+	$(LAYOUT_ENV) $(2) $(or $(4),$(PNR_RUN)) flow/$(1).tcl > $(LAYOUT_DIR)/logs/$(or $(3),$(1)).log 2>&1 \
+	  || { tail -30 $(LAYOUT_DIR)/logs/$(or $(3),$(1)).log; exit 1; }; \
+	grep "^tynset:" $(LAYOUT_DIR)/logs/$(or $(3),$(1)).log | grep -v "tynset: wrote" || true; \
+	echo "layout: $(or $(3),$(1)) took $$(( $$(date +%s) - start )) s"
+endef
+
+# A stage that only reads the database of the stage before it: $(1) is its
+# result, $(2) its script and $(3) the result before.
+define chained_stage
+$(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(3).odb flow/$(2).tcl
+	$$(call layout_stage,$(2))
 endef
 
 $(LAYOUT_DIR)/1_floorplan.odb: $(NETLIST) $(LAYOUT_SDC_FILES) flow/floorplan.tcl $(LAYOUT_SETTINGS)
 	$(call layout_stage,floorplan)
 
-$(LAYOUT_DIR)/2_macros.odb: $(LAYOUT_DIR)/1_floorplan.odb flow/macros.tcl
-	$(call layout_stage,macros)
-
-$(LAYOUT_DIR)/3_scan_swap.odb: $(LAYOUT_DIR)/2_macros.odb flow/scan_swap.tcl
-	$(call layout_stage,scan_swap)
-
-$(LAYOUT_DIR)/4_power_grid.odb: $(LAYOUT_DIR)/3_scan_swap.odb flow/power_grid.tcl
-	$(call layout_stage,power_grid)
-
-$(LAYOUT_DIR)/5_global_place.odb: $(LAYOUT_DIR)/4_power_grid.odb flow/global_place.tcl
-	$(call layout_stage,global_place)
-
-$(LAYOUT_DIR)/6_scan_stitch.odb: $(LAYOUT_DIR)/5_global_place.odb flow/scan_stitch.tcl
-	$(call layout_stage,scan_stitch)
-
-$(LAYOUT_DIR)/7_place.odb: $(LAYOUT_DIR)/6_scan_stitch.odb flow/detail_place.tcl
-	$(call layout_stage,detail_place)
+$(eval $(call chained_stage,2_macros,macros,1_floorplan))
+$(eval $(call chained_stage,3_scan_swap,scan_swap,2_macros))
+$(eval $(call chained_stage,4_power_grid,power_grid,3_scan_swap))
+$(eval $(call chained_stage,5_global_place,global_place,4_power_grid))
+$(eval $(call chained_stage,6_scan_stitch,scan_stitch,5_global_place))
+$(eval $(call chained_stage,7_place,detail_place,6_scan_stitch))
 
 $(PLACED_DEF): $(LAYOUT_DIR)/7_place.odb
 	cp $(LAYOUT_DIR)/7_place.def $@
@@ -77,10 +76,12 @@ $(LAYOUT_IMAGE): $(PLACED_DEF) flow/layout_image.tcl
 	@grep "^tynset:" $(LAYOUT_DIR)/logs/layout_image.log
 
 # Floorplan and scan targets
+FLOORPLAN_CHECK = CHECK_CHAINS=$(LAYOUT_DIR)/scan_chains.txt RESULTS_DIR=$(LAYOUT_DIR) \
+  $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
+
 check-floorplan: $(PLACED_DEF)
 	@mkdir -p $(LAYOUT_DIR)/logs
-	@CHECK_DEF=$(PLACED_DEF) CHECK_CHAINS=$(LAYOUT_DIR)/scan_chains.txt RESULTS_DIR=$(LAYOUT_DIR) \
-	  $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl > $(LAYOUT_DIR)/logs/check_floorplan.log 2>&1; \
+	@CHECK_DEF=$(PLACED_DEF) $(FLOORPLAN_CHECK) > $(LAYOUT_DIR)/logs/check_floorplan.log 2>&1; \
 	  status=$$?; grep -v "^\[INFO" $(LAYOUT_DIR)/logs/check_floorplan.log; exit $$status
 
 # The same check must fail on a placed DEF with one SRAM turned by 180
@@ -92,8 +93,7 @@ check-floorplan-fails: $(PLACED_DEF)
 	@for case in "CHECK_DEF=$(LAYOUT_DIR)/wrong.def" \
 	             "CHECK_DEF=$(PLACED_DEF) CHECK_SETTINGS=$(LAYOUT_DIR)/wrong_settings.tcl"; do \
 	  echo "check-floorplan-fails: $$case"; \
-	  if env $$case CHECK_CHAINS=$(LAYOUT_DIR)/scan_chains.txt RESULTS_DIR=$(LAYOUT_DIR) \
-	    $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl > $(LAYOUT_DIR)/logs/check_wrong.log 2>&1; then \
+	  if env $$case $(FLOORPLAN_CHECK) > $(LAYOUT_DIR)/logs/check_wrong.log 2>&1; then \
 	    echo "check-floorplan-fails: the check passed a wrong floorplan"; exit 1; \
 	  fi; \
 	  grep -E "^check .*FAIL|^  " $(LAYOUT_DIR)/logs/check_wrong.log | head -4; \
