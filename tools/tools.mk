@@ -65,3 +65,7 @@ $(EQ_DIR)/pass: $(EQ_DIR)/job.yaml
 	cd $(realpath $(EQ_DIR)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; tail -5 eqcheck.log; echo "equivalence: exit $$status"; test $$status -eq 0
 	@touch $@
+
+# project checks
+# scripts/four_state.sh puts its file list and plusargs after this command.
+FOUR_STATE_SIM = $(SIM) sim -nospecify --timescale 1ns/1ps --seed 1 --top four_state_tb -f
