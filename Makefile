@@ -56,7 +56,7 @@ empty :=
 space := $(empty) $(empty)
 comma := ,
 
-.PHONY: all synth equivalence early early-synth ci-flow check signoff lock function clean
+.PHONY: all synth equivalence early early-synth ci-flow check signoff lock function model-check clean
 .DELETE_ON_ERROR:
 
 all: ci-flow
@@ -64,6 +64,7 @@ all: ci-flow
 include tools/tools.mk
 -include flow/stages.mk
 -include flow/route_stages.mk
+include scripts/checks.mk
 
 synth: $(NETLIST) $(foreach mode,$(MODES),$(CHECK_DIR)/synth_$(mode).ok)
 
@@ -79,6 +80,12 @@ early: $(PLACED_DEF)
 early-synth: $(NETLIST)
 	signoff run $(SIGNOFF_CONFIG) --early $(NETLIST)
 
+# the reference model's hand-worked figures, and its planted error
+model-check:
+	@mkdir -p $(CHECK_DIR)
+	python3 model/check_model.py
+	! python3 model/check_model.py --plant > $(CHECK_DIR)/model-plant.log 2>&1
+
 lock:
 	signoff lock
 
@@ -87,8 +94,10 @@ function:
 
 check: lock function ci-flow equivalence early check-floorplan
 
-signoff: $(FINAL_DEF) $(FINAL_GDS)
+# the whole sign-off, then the project's own checks and their planted faults
+signoff: $(FINAL_DEF) $(FINAL_GDS) views
 	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) checks checks-fail check-floorplan check-floorplan-fails model-check
 
 clean:
 	rm -rf $(SYNTH_DIR) $(CHECK_DIR) $(EQ_DIR) $(LAYOUT_DIR) $(BUILD)/signoff

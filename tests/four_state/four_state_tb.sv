@@ -32,6 +32,11 @@ module four_state_tb;
   wire [1:0] scan_out;
 
   bit no_reset;
+  int dac_frames [2] = '{0, 0};
+  int valid_slots [2] = '{0, 0};
+  int passed = 0;
+  int failed = 0;
+  logic [31:0] response;
   bit checking = 1'b0;
   bit running = 1'b1;
   int unknown_count [SIGNALS];
@@ -93,50 +98,54 @@ module four_state_tb;
     forever #(RING_PERIOD / 2) clk_ring = ~clk_ring;
   end
 
-  // Watch every control output and gate enable
-  always @(watched or checking) begin
-    if (checking) begin
-      for (int k = 0; k < SIGNALS; k++) begin
-        if ($isunknown(watched[k])) begin
-          if (unknown_count[k] == 0) first_unknown[k] = $realtime;
-          unknown_count[k]++;
-        end
+  // Count the unknown signals
+  function automatic void look();
+    if (!checking) return;
+    for (int k = 0; k < SIGNALS; k++) begin
+      if ($isunknown(watched[k])) begin
+        if (unknown_count[k] == 0) first_unknown[k] = $realtime;
+        unknown_count[k]++;
       end
     end
-  end
+  endfunction
 
-  // Sample them at every clock edge too
-  always @(posedge clk_core or posedge clk_afe or posedge clk_ring) begin
-    if (checking) begin
-      for (int k = 0; k < SIGNALS; k++) begin
-        if ($isunknown(watched[k])) begin
-          if (unknown_count[k] == 0) first_unknown[k] = $realtime;
-          unknown_count[k]++;
-        end
-      end
-    end
-  end
+  // Look at every change and every clock edge
+  always @(watched or checking) look();
+  always @(posedge clk_core or posedge clk_afe or posedge clk_ring) look();
 
-  // Send one ring command
-  task automatic ring_command(bit write, logic [6:0] address, logic [15:0] data);
-    logic [31:0] frame = {write, address, data, 8'h00};
+  // Send one ring command and take the response frame beside it
+  // Output bit q follows the edge that samples input position q, so it is
+  // read at the falling edge after that.
+  task automatic ring_command(input bit write, input logic [6:0] address, input logic [15:0] data,
+                              output logic [31:0] response);
+    logic [31:0] frame;
+    frame = {write, address, data, 8'h00};
     for (int position = 0; position < 32; position++) begin
       @(negedge clk_ring);
+      if (position > 0) response[32 - position] = ring_dout;
       ring_sync = (position == 0);
       ring_din = frame[31 - position];
     end
     @(negedge clk_ring);
+    response[0] = ring_dout;
     ring_sync = 1'b0;
     ring_din = 1'b0;
   endtask
 
-  // Drive the AFE and framer frames
+  // Count the DAC frames
+  always @(posedge dac_sync[0]) if (checking) dac_frames[0]++;
+  always @(posedge dac_sync[1]) if (checking) dac_frames[1]++;
+
+  // Drive the AFE and framer frames and count the valid decisions
   initial begin
-    int position = 0;
+    int position;
+    position = 0;
     wait (checking);
     repeat (8) @(negedge clk_afe);
     while (running) begin
       @(negedge clk_afe);
+      if (position == 25 && frm_rx_data === 1'b1) valid_slots[0]++;
+      if (position == 27 && frm_rx_data === 1'b1) valid_slots[1]++;
       adc_sync = {2{position == 0}};
       adc_data = 2'($urandom);
       frm_sync = (position == 0);
@@ -160,13 +169,13 @@ module four_state_tb;
     checking = 1'b1;
     $display("four_state: reset released at %0.1f ns", $realtime);
 
-    // Activate both sides and read a status word
+    // Activate both sides and read the chip identifier
     repeat (4) @(negedge clk_ring);
-    ring_command(1'b1, 7'h00, 16'h0001);
-    ring_command(1'b1, 7'h10, 16'h0001);
-    ring_command(1'b0, 7'h05, 16'h0000);
-    ring_command(1'b0, 7'h42, 16'h0000);
-    $display("four_state: both sides active at %0.1f ns", $realtime);
+    ring_command(1'b1, 7'h00, 16'h0001, response);
+    ring_command(1'b1, 7'h10, 16'h0001, response);
+    $display("four_state: both sides activated at %0.1f ns", $realtime);
+    ring_command(1'b0, 7'h42, 16'h0000, response);
+    ring_command(1'b0, 7'h05, 16'h0000, response);
 
     // Run
     repeat (RING_CYCLES - 4 * 33 - 4) @(posedge clk_ring);
@@ -178,10 +187,32 @@ module four_state_tb;
     for (int k = 0; k < SIGNALS; k++) begin
       if (unknown_count[k] == 0) begin
         $display("four_state: PASS %s known after reset", names[k]);
+        passed++;
       end else begin
         $display("four_state: FAIL %s unknown %0d times, first at %0.1f ns", names[k], unknown_count[k], first_unknown[k]);
+        failed++;
       end
     end
+
+    // Show that the chip ran
+    // Known outputs prove little unless the sides worked meanwhile.
+    if (response[31:24] == 8'hc2 && response[23:8] == 16'h7ec0) begin
+      $display("four_state: PASS CHIP_ID reads 0x7ec0");
+      passed++;
+    end else begin
+      $display("four_state: FAIL the CHIP_ID response is 0x%08h", response);
+      failed++;
+    end
+    if (dac_frames[0] > 0 && dac_frames[1] > 0 && valid_slots[0] > 0 && valid_slots[1] > 0) begin
+      $display("four_state: PASS %0d and %0d DAC frames, %0d and %0d valid decisions", dac_frames[0], dac_frames[1],
+               valid_slots[0], valid_slots[1]);
+      passed++;
+    end else begin
+      $display("four_state: FAIL %0d and %0d DAC frames, %0d and %0d valid decisions", dac_frames[0], dac_frames[1],
+               valid_slots[0], valid_slots[1]);
+      failed++;
+    end
+    $display("four_state: bench done, %0d passed, %0d failed", passed, failed);
     $finish;
   end
 

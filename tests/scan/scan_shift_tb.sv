@@ -62,7 +62,8 @@ module scan_shift_tb;
   endfunction
 
   initial begin
-    int longest = 0;
+    int longest;
+    longest = 0;
 
     // Read the chain lengths
     if (!$value$plusargs("chain0=%d", length[0])) length[0] = 0;
@@ -104,8 +105,10 @@ module scan_shift_tb;
 
     // Compare each chain after exactly its length
     for (int chain = 0; chain < CHAINS; chain++) begin
-      int wrong = 0;
-      int first_wrong = -1;
+      int wrong;
+      int first_wrong;
+      wrong = 0;
+      first_wrong = -1;
       for (int k = length[chain]; k < cycles; k++) begin
         if (observed[chain][k] != pattern[chain][k - length[chain]]) begin
           if (first_wrong < 0) first_wrong = k;
@@ -116,7 +119,8 @@ module scan_shift_tb;
         $display("scan: PASS chain %0d, %0d bits arrive after exactly %0d shifts",
                  chain, cycles - length[chain], length[chain]);
       end else begin
-        int delay = arrival(chain);
+        int delay;
+        delay = arrival(chain);
         failures++;
         $display("scan: FAIL chain %0d, %0d of %0d bits wrong after %0d shifts, first at cycle %0d; %s",
                  chain, wrong, cycles - length[chain], length[chain], first_wrong,
@@ -124,7 +128,7 @@ module scan_shift_tb;
                            : "the pattern never arrives whole");
       end
     end
-    $display("scan: done, %0d chains failed", failures);
+    $display("scan: done, %0d of %0d chains failed", failures, CHAINS);
     $finish;
   end
 
