@@ -80,6 +80,20 @@ proc sram_clock_pins {} {
     get_pins -of_objects [get_cells [lmap inst [macro_instances] {$inst getName}]] -filter "name =~ *_CLK"
 }
 
+proc port_capture_clock_pins {} {
+    set ports [get_ports {afe_*_adc_* frm_sync frm_tx_data ring_sync ring_din}]
+    set endpoints [get_fanout -from $ports -endpoints_only -flat]
+    set cells [get_cells -of_objects $endpoints]
+    get_pins -of_objects $cells -filter "is_clock"
+}
+
+# Give the SRAM clock pins and the registers behind input ports more hold
+# uncertainty while repairing
+proc set_repair_hold_uncertainty {} {
+    set_clock_uncertainty -hold $::sram_hold_uncertainty [sram_clock_pins]
+    set_clock_uncertainty -hold $::port_hold_uncertainty [port_capture_clock_pins]
+}
+
 proc set_layers {} {
     set layers [join $::signal_layers -]
     set_routing_layers -signal $layers -clock $layers

@@ -233,11 +233,9 @@ settle_sram_cells "load repair"
 # Setup keeps 0.3 ns in hand, since it reads worse at global route than
 # here.
 set setup_margin 0.3
-set hold_margin 0.03
-set sram_clock_pins [sram_clock_pins]
 foreach {mode sdc} $mode_files {
     set_mode $mode
-    set_clock_uncertainty -hold $sram_hold_uncertainty $sram_clock_pins
+    set_repair_hold_uncertainty
 }
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin

@@ -10,12 +10,11 @@ set block [ord::get_db_block]
 
 # Read each mode behind the built tree
 set ::clock_tree_built 1
-set sram_clock_pins [sram_clock_pins]
 foreach {mode sdc} $mode_files {
     set_mode $mode
     read_constraints $sdc
     set_propagated_clock [all_clocks]
-    set_clock_uncertainty -hold $sram_hold_uncertainty $sram_clock_pins
+    set_repair_hold_uncertainty
 }
 define_mode_scenes
 
@@ -52,7 +51,6 @@ estimate_parasitics -global_routing
 report_scenes "global route"
 
 # Repair on the global routes
-set hold_margin 0.03
 global_route -start_incremental
 repair_design
 repair_timing -setup

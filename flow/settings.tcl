@@ -54,11 +54,24 @@ set derate_late 1.05
 set mode_files [list func $sdc_func shift [file join [file dirname $sdc_func] tynset_shift.sdc]]
 set sram_hold_uncertainty 0.15
 
+# The router's extraction counts each pad's pin metal as about 1.5 pF of
+# wire, which makes input paths read slower than they are, so hold repair
+# left a 1 ps miss on an input port at the fast corner. The registers behind
+# input ports get the same extra hold uncertainty as the SRAM clock pins
+# while repairing.
+set port_hold_uncertainty 0.15
+
+# Hold repair keeps 0.08 ns in hand. With 0.03 the routed and extracted
+# layout kept only 2 ps on an input port path at the fast corner, where
+# extraction at sign-off can read a few picoseconds worse.
+set hold_margin 0.08
+
 # Floorplan
-# Scan twins are counted exactly from the netlist. Clock tree and repair
-# add 15 to 20% of cell area on this kit, and the upper figure is taken.
+# Scan twins are counted exactly from the netlist. The clock tree and repair
+# grew the cell area by 9.3% from there to the routed layout of the first
+# whole run (826,463 against 756,109 um2), and 10% is taken.
 set core_utilization 0.53
-set tree_repair_growth 1.20
+set tree_repair_growth 1.10
 
 # Pad ring
 # The seal ring and the bond pads (70 um each) lie between the die edge and

@@ -1,0 +1,193 @@
+#!/usr/bin/env python3
+"""Tynset-EC fill"""
+
+import argparse
+import sys
+import time
+
+import klayout.db as db
+
+EDGE_SEAL = (39, 0)
+TRANS = (26, 0)
+NO_METAL_FILL = (160, 0)
+FILLER = 22
+NO_FILL = 23
+SLIT = 24
+
+METALS = [("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50), ("Metal5", 67)]
+
+# Front-end layers that the active and poly fill keeps away from, with the
+# larger of the two fill rules for each
+FRONT_END = {
+    (1, 0): 1.1,    # Activ
+    (5, 0): 1.1,    # GatPoly
+    (6, 0): 1.1,    # Cont
+    (7, 21): 1.1,   # nSD block
+    (14, 0): 1.1,   # pSD
+    (26, 0): 1.1,   # TRANS
+    (28, 0): 1.1,   # SalBlock
+    (31, 0): 1.1,   # NWell
+    (32, 0): 1.1,   # nBuLay
+    (46, 21): 1.5,  # PWell block
+}
+
+METAL_SPACE = 0.42
+METAL_TRANS_SPACE = 1.0
+FRONT_END_SPACE = 1.1
+CELL_MARGIN = 1.5
+TILE = 40.0
+
+
+def message(text):
+    print(f"tynset: {text}", flush=True)
+
+
+def fail(text):
+    message(f"FAIL {text}")
+    sys.exit(1)
+
+
+def shapes(layout, cell, layer, recursive=True):
+    index = layout.find_layer(*layer)
+    if index is None:
+        return db.Region()
+    if recursive:
+        return db.Region(cell.begin_shapes_rec(index))
+    return db.Region(cell.shapes(index))
+
+
+def sized(region, distance_um, dbu):
+    return region.sized(round(distance_um / dbu), 5)
+
+
+def inner_area(layout, top):
+    seal = shapes(layout, top, EDGE_SEAL).merged()
+    holes = sorted(seal.holes().each(), key=lambda polygon: polygon.area(), reverse=True)
+    if not holes:
+        fail("the seal ring encloses no area")
+    return db.Region(holes[0])
+
+
+def tiles(area, step, cut, dbu):
+    """Cut the area into tiles, so that each fill pass works on small polygons."""
+    box = area.bbox()
+    step = round(step / dbu)
+    cut = round(cut / dbu)
+    lines = db.Region()
+    for x in range(box.left, box.right, step):
+        lines.insert(db.Box(x, box.bottom, x + cut, box.top))
+    for y in range(box.bottom, box.top, step):
+        lines.insert(db.Box(box.left, y, box.right, y + cut))
+    return area - lines
+
+
+def fill_cell(layout, name, boxes):
+    cell = layout.create_cell(name)
+    for layer, box in boxes:
+        cell.shapes(layout.layer(layer, FILLER)).insert(db.DBox(*box).to_itype(layout.dbu))
+    return cell
+
+
+def place(top, region, cell, footprint, step, dbu):
+    """Fill the region with the cell on a grid of step (x, y), each polygon
+    with its own origin, and return the cells placed."""
+    box = db.DBox(*footprint).to_itype(dbu)
+    top.fill_region(region, cell.cell_index(), box,
+                    db.Vector(round(step[0] / dbu), 0), db.Vector(0, round(step[1] / dbu)),
+                    None, None, db.Vector(), None)
+    return sum(instance.cell_inst.size() for instance in top.each_inst()
+               if instance.cell_index == cell.cell_index())
+
+
+def top_instances(layout, top, skip):
+    outlines = db.Region()
+    memories = db.Region()
+    for instance in top.each_inst():
+        name = instance.cell.name
+        if name in skip:
+            continue
+        outlines.insert(instance.bbox())
+        if name.startswith("RM_IHPSG13"):
+            memories.insert(instance.bbox())
+    return outlines.merged(), memories.merged()
+
+
+def fill_metals(layout, top, area, memories):
+    dbu = layout.dbu
+    trans = sized(shapes(layout, top, TRANS), METAL_TRANS_SPACE, dbu)
+    blocked = shapes(layout, top, NO_METAL_FILL) + trans
+    for name, number in METALS:
+        start = time.time()
+        metal = shapes(layout, top, (number, 0)) + shapes(layout, top, (number, 2))
+        keepout = sized(metal, METAL_SPACE, dbu) + blocked
+        keepout += shapes(layout, top, (number, NO_FILL)) + shapes(layout, top, (number, SLIT))
+        # Leave the SRAMs' own layers to them, because their arrays already
+        # meet the density rules.
+        if name != "Metal5":
+            keepout += sized(memories, METAL_SPACE, dbu)
+        free = tiles(area - keepout, TILE, 0.6, dbu)
+
+        # Place 2 um squares, then 1 um squares where those do not fit
+        large = fill_cell(layout, f"tynset_fill_{name.lower()}_2u", [(number, (0, 0, 2.0, 2.0))])
+        count = place(top, free, large, (0, 0, 2.0, 2.0), (3.0, 3.0), dbu)
+        placed = shapes(layout, top, (number, FILLER))
+        rest = free - sized(placed, 0.6, dbu)
+        small = fill_cell(layout, f"tynset_fill_{name.lower()}_1u", [(number, (0, 0, 1.0, 1.0))])
+        count += place(top, rest, small, (0, 0, 1.0, 1.0), (1.6, 1.6), dbu)
+        message(f"{name} fill: {count} squares in {time.time() - start:.0f} s")
+
+
+def fill_front_end(layout, top, area, outlines, seal_cells):
+    dbu = layout.dbu
+    start = time.time()
+    keepout = sized(outlines, CELL_MARGIN, dbu)
+    for layer, distance in FRONT_END.items():
+        near = shapes(layout, top, layer, recursive=False)
+        for cell in seal_cells:
+            near += shapes(layout, cell, layer)
+        keepout += sized(near, distance, dbu)
+    free = tiles(area - keepout, 200.0, FRONT_END_SPACE, dbu)
+
+    # Place an active square and a poly square side by side, then smaller
+    # pairs where those do not fit
+    count = 0
+    for size in (4.5, 2.0):
+        cell = fill_cell(layout, f"tynset_fill_activ_poly_{size:g}u".replace(".", "p"),
+                         [(1, (0, 0, size, size)), (5, (size + FRONT_END_SPACE, 0, 2 * size + FRONT_END_SPACE, size))])
+        width = 2 * size + FRONT_END_SPACE
+        count += place(top, free, cell, (0, 0, width, size), (width + FRONT_END_SPACE, size + 1.0), dbu)
+        placed = shapes(layout, top, (1, FILLER)) + shapes(layout, top, (5, FILLER))
+        free = free - sized(placed, FRONT_END_SPACE, dbu)
+    message(f"Activ and GatPoly fill: {count} pairs in {time.time() - start:.0f} s")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--input", required=True)
+    parser.add_argument("--output", required=True)
+    arguments = parser.parse_args()
+
+    layout = db.Layout()
+    layout.read(arguments.input)
+    top = layout.top_cells()
+    if len(top) != 1:
+        fail(f"{arguments.input} has {len(top)} top cells")
+    top = top[0]
+
+    area = inner_area(layout, top)
+    seal_cells = [layout.cell(index) for index in top.each_child_cell()
+                  if layout.cell(index).name.startswith("sealring")]
+    skip = {cell.name for cell in seal_cells}
+    skip.update(layout.cell(index).name for index in top.each_child_cell()
+                if "FILL_CELL" in layout.cell(index).name)
+    outlines, memories = top_instances(layout, top, skip)
+    message(f"fill area {area.area() * layout.dbu ** 2 / 1e6:.2f} mm2, "
+            f"cells cover {outlines.area() * layout.dbu ** 2 / 1e6:.2f} mm2")
+
+    fill_front_end(layout, top, area, outlines, seal_cells)
+    fill_metals(layout, top, area, memories)
+    layout.write(arguments.output)
+
+
+if __name__ == "__main__":
+    main()
