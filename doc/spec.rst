@@ -567,6 +567,29 @@ the outline is fixed from those at RTL freeze.
      - (0.50 + 0.85) / 0.53 = 2.55 mm2
      - 1.60 mm
 
+The outline was fixed at RTL freeze from the synthesized netlist and the
+first whole layout run. The netlist holds 756,109 um2 of standard cells with
+every flip-flop counted as its scan twin, and the clock tree and repair grew
+that by 9.3% up to the routed layout. With 10% growth the standard cells take
+831,720 um2, so the core is (0.832 + 0.500) / 0.53 = 2.513 mm2, or 1587.8 um
+a side. The die adds 370 um on each side for the seal ring (70 um), the bond
+pads (70 um), the pads (180 um) and the core ring (50 um), which gives
+2328 um. The routed layout measures 52.8%.
+
+.. list-table:: Core outline at RTL freeze
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 2328 x 2328 um
+   * - core
+     - 1587.84 x 1587.60 um, lower left corner at 370.08, 370.44 um
+   * - lane channel, between the facing macros
+     - 279.7 um
+   * - middle band
+     - 927.0 to 1398.6 um above the die's lower edge
+
 Two 703 um coefficient macros side by side with a channel between them don't
 fit in a 1.41 mm core. Side A therefore takes the north band of the core and
 side B the south band. Each band stacks its side's two coefficient macros
@@ -617,7 +640,9 @@ and hold repair, and at most 65% placement density over the 703 um width of
 the channel, it needs 107,000 x 1.15 / 0.65 / 703 = 269 um of rows. With the
 two halos the channel is about 310 um between the macros. The trial synthesis
 gives the real lane area, and you set the channel height from it with the same
-density.
+density. At RTL freeze the lane logic of the larger side, grown by 10%, is
+108,891 um2, which gives 108,891 / 0.65 / 703 = 238 um of rows and a channel
+of 279.7 um between the macros.
 
 A band is then 137 + 310 + 137 + 20 = 604 um tall, including the halo on its
 inner side. At the smallest core side of 1,408 um, the middle band is
@@ -867,6 +892,12 @@ A side's gates open while any of these holds:
 - an echo pass is busy
 - the equalizer is busy
 - the DAC frame is busy
+- the side is in reset
+
+The last term keeps the side's clocks running while its reset is held. The
+registers reset asynchronously without a clock, but a simulation in which the
+reset is already low when it starts applies it only at a clock edge, and the
+gate-level runs of the testbench start that way.
 
 A gate therefore closes only when its side is idle. A deactivation during a
 pass, its equalizer work or a DAC frame takes effect when that work ends, and

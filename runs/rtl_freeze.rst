@@ -1,0 +1,31 @@
+RTL freeze
+==========
+
+The RTL is frozen as it stands at commit 0cf351e, the last change to
+``rtl/`` (the equalizer length set to 16 taps). No report of the whole
+sign-off runs called for another RTL change: the RTL check, equivalence,
+structure, crossings, gate simulation of every bench run on both netlists,
+coverage (99.1% of lines, 98.0% of branches) and mutants (27 of 30, 16 of 20
+in control logic) all passed. The cell count misses its estimate, and no
+allowed equalizer length reaches it (``ffe_taps.rst``), so the freeze keeps
+16 taps.
+
+The freeze fixes the outline from the measured utilization of the routed
+layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 2328 x 2328 um
+   * - core
+     - 1587.84 x 1587.60 um, lower left corner at 370.08, 370.44 um
+   * - utilization, standard cells and SRAMs over the core
+     - 52.8% (``make utilization`` on the routed DEF of commit 9a8d8eb)
+   * - standard-cell area, SRAM area
+     - 830,703 and 500,108 um2
+
+After the freeze, a change to ``rtl/`` needs a reason from a report, a review
+or a failing test, named in its commit and in this folder.
