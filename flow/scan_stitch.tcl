@@ -79,12 +79,72 @@ proc snake {members} {
     lmap item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $item 2}
 }
 
+# Find the one flop that a synchronizer's first stage drives, or none
+proc second_stage {inst} {
+    set net [[$inst findITerm Q] getNet]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    set flops {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "D"} {
+            lappend flops [$iterm getInst]
+        }
+    }
+    if {[llength $flops] != 1} {
+        return ""
+    }
+    return [lindex $flops 0]
+}
+
+# Put each synchronizer's second stage right behind its first stage
+# The first stage may feed its second stage and nothing else, so the scan
+# path out of it must go into that same flop.
+proc join_sync_stages {order} {
+    set index 0
+    while {$index < [llength $order]} {
+        set inst [lindex $order $index 0]
+        if {[is_first_sync_stage $inst]} {
+            set second [second_stage $inst]
+            if {$second ne ""} {
+                set at [lsearch -exact -index 0 $order $second]
+                if {$at > $index + 1} {
+                    set member [lindex $order $at]
+                    set order [linsert [lreplace $order $at $at] [expr {$index + 1}] $member]
+                } elseif {$at >= 0 && $at < $index} {
+                    set member [lindex $order $index]
+                    set order [linsert [lreplace $order $index $index] $at $member]
+                    set index $at
+                }
+            }
+        }
+        incr index
+    }
+    return $order
+}
+
+# Keep each synchronizer's two stages in one chain
+foreach index {0 1} {
+    foreach member [lindex $chains $index] {
+        set inst [lindex $member 0]
+        if {![is_first_sync_stage $inst]} continue
+        set second [second_stage $inst]
+        if {$second eq ""} continue
+        set other [expr {1 - $index}]
+        set at [lsearch -exact -index 0 [lindex $chains $other] $second]
+        if {$at < 0} continue
+        set moved [lindex $chains $other $at]
+        lset chains $other [lreplace [lindex $chains $other] $at $at]
+        lset chains $index [linsert [lindex $chains $index] end $moved]
+    }
+}
+
 set ordered {}
 foreach chain $chains {
     set order {}
     foreach domain $clock_domains {
         set members [lsearch -all -inline -index 1 $chain $domain]
-        lappend order {*}[snake $members]
+        lappend order {*}[join_sync_stages [snake $members]]
     }
 
     # End on a plain flop
