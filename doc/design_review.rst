@@ -166,7 +166,8 @@ fail, and low where only a sign-off check would.
      - A separate level of the slicer error, ``Le``, sets the equalizer's
        limit with the same clip factor (specification, *Datapath
        arithmetic*).
-     - the echo case of the model, and bench run echo
+     - bench runs train and settings, whose model cases clip 11 of 120 and
+       17 of 60 equalizer errors, compared bit for bit
    * - M1
      - The tracked levels ``L`` and ``Le`` rounded their update down, so on
        a quiet line they settled below the mean residual and reached 0 once
