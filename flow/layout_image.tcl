@@ -16,6 +16,7 @@ set scale [expr {double([$block getDbUnitsPerMicron])}]
 # Draw the whole die
 # The cell rails are hidden, since they cover the cells.
 set image_width [setting_from_env IMAGE_WIDTH 1200]
+set region_width [setting_from_env REGION_WIDTH 800]
 save_image -width $image_width -display_option {Layers/Metal1 false} $image_file
 puts "tynset: wrote $image_file"
 
@@ -35,7 +36,7 @@ foreach region [$block getRegions] {
         set area [list [expr {[$box xMin] / $scale}] [expr {[$box yMin] / $scale}] \
             [expr {[$box xMax] / $scale}] [expr {[$box yMax] / $scale}]]
         set file [file rootname $image_file]_[$region getName]_$index.png
-        save_image -area $area -width 800 {*}$options $file
+        save_image -area $area -width $region_width {*}$options $file
         puts "tynset: wrote $file"
         incr index
     }

@@ -74,3 +74,40 @@ Both lane channels stay under the 65% density that set their height, and the
 north-east corner holds only the serial shifters, as R8 asked. Placed
 utilization is 48.8%, before the clock tree and repair. Global-route
 congestion of the channels is in ``route.rst``.
+
+Placement on the frozen outline
+-------------------------------
+
+After the core was sized from the measured growth (commit 9a8d8eb, 1587.8 um
+core) and the scan stitch kept synchronizer stages together (commit
+9c08bba), the placed design meets the core clock by +0.20 ns with estimated
+wires (``u_core.u_side_b.u_lane1.u_filter_mult.low_part[24]``), and reset
+recovery by +1.45 ns. The lane channels are 279.7 um tall.
+
+.. list-table::
+   :header-rows: 1
+
+   * - area
+     - density
+   * - side A lane channel
+     - 0.559
+   * - side A strip under ``u_hist``
+     - 0.303
+   * - side B lane channel
+     - 0.577
+   * - side B strip above its ``u_hist``
+     - 0.441
+   * - north-east corner (framer and ring shifters)
+     - 0.205
+   * - middle band centre
+     - 0.479
+   * - south-west corner
+     - 0.007
+
+Both channels stay under 65%. The density maps of the two lane channels and
+the north-east corner are ``density_lanes_a.png``, ``density_lanes_b.png``
+and ``density_north_east.png`` (placement density, red high), drawn from
+``7_place.def`` by ``flow/layout_image.tcl``. Global routing of this layout
+leaves 2 tracks of overflow over the adjusted capacity, at the corner of side
+A's ``u_coef1`` and the middle band, with no gcell edge short of tracks, and
+detailed routing ends clean.
