@@ -1,10 +1,14 @@
 include = "signoff/tynset.limits.toml"
 design = "design.json"
 
+# the layout folder under build/; a trial layout is judged with -D layout=NAME
+[vars]
+layout = "tynset"
+
 [files]
 synth = "build/synth/tynset_chip.v"
-def = "build/tynset/final.def"
-gds = "build/tynset/final.gds"
+def = "build/$layout/final.def"
+gds = "build/$layout/final.gds"
 
 [[mode]]
 name = "func"
