@@ -138,6 +138,10 @@ set sram_strap_width 2.0
 set sram_strap_pitch 20.0
 set sram_strap_offset 4.0
 
+# Pin edge straps
+set pin_edge_strap_pitch 20.0
+set pin_edge_depth 60.0
+
 # Scan
 set scan_twins {
     sg13g2_dfrbp_1  sg13g2_sdfrbp_1
