@@ -1088,6 +1088,8 @@ targets below, which the project's own scripts check. A miss stands in
      - a pattern passes through both chains
    * - four-state simulation after reset
      - no control output unknown
+   * - memory BIST on the final netlist
+     - March C- passes on both sides in gate simulation
    * - floorplan
      - 20 um macro halos, R0 and MX only, pads on the sides given in
        `Pad ring`_, signal routing on Metal1 to Metal5

@@ -7,16 +7,17 @@ CHECK_DEF = $(firstword $(wildcard $(FINAL_DEF)) $(PLACED_DEF))
 CHECK_LIBS = STDCELL_LIB_SLOW=$(STDCELL_LIB_SLOW) PAD_LIB_SLOW=$(PAD_LIB_SLOW) THREADS=$(THREADS)
 
 SCAN_SHIFT = SCAN_NETLIST=$(CHECK_NETLIST) SCAN_CHAINS=$(LAYOUT_DIR)/scan_chains.txt $(CHECK_LIBS) scripts/scan_shift.sh
+GATE_BIST = GATE_BIST_NETLIST=$(CHECK_NETLIST) $(CHECK_LIBS) scripts/gate_bist.sh
 FOUR_STATE = FOUR_STATE_SIM="$(FOUR_STATE_SIM)" scripts/four_state.sh
 IDLE_POWER = LAYOUT_DIR=$(LAYOUT_DIR) OPENROAD=$(OPENROAD) $(CHECK_LIBS) scripts/idle_power.sh
 UTILIZATION = python3 scripts/utilization.py $(CHECK_DEF) $(foreach lef,$(LEFS),--lef $(lef))
 
 .PHONY: checks checks-fail scan-shift scan-shift-fails four-state four-state-fails \
-        idle-power idle-power-fails utilization utilization-fails
+        idle-power idle-power-fails utilization utilization-fails gate-bist gate-bist-fails
 
-checks: scan-shift four-state idle-power utilization
+checks: scan-shift four-state idle-power utilization gate-bist
 
-checks-fail: scan-shift-fails four-state-fails idle-power-fails utilization-fails
+checks-fail: scan-shift-fails four-state-fails idle-power-fails utilization-fails gate-bist-fails
 
 scan-shift:
 	@$(SCAN_SHIFT) --dir $(CHECK_DIR)/scan
@@ -29,6 +30,9 @@ idle-power:
 
 utilization:
 	@$(UTILIZATION)
+
+gate-bist:
+	@$(GATE_BIST) --dir $(CHECK_DIR)/gate_bist
 
 # Each check must fail on its own planted fault, and on its verdict rather
 # than for want of an input: $(1) is the check, $(2) its command and $(3)
@@ -53,3 +57,6 @@ idle-power-fails:
 
 utilization-fails:
 	$(call must_fail,utilization,$(UTILIZATION),^utilization: FAIL utilization)
+
+gate-bist-fails:
+	$(call must_fail,gate-bist,$(GATE_BIST) --dir $(CHECK_DIR)/gate_bist_fault,^gate_bist: FAIL side A reports a failing SRAM: u_coef0)
