@@ -10,6 +10,7 @@ import klayout.db as db
 EDGE_SEAL = (39, 0)
 TRANS = (26, 0)
 NO_METAL_FILL = (160, 0)
+GRID = 0.005
 FILLER = 22
 NO_FILL = 23
 SLIT = 24
@@ -32,10 +33,12 @@ FRONT_END = {
 }
 
 METAL_SPACE = 0.42
+METAL_FILL_SPACE = 0.6
 METAL_TRANS_SPACE = 1.0
+METAL_TILE = 40.0
 FRONT_END_SPACE = 1.1
+FRONT_END_TILE = 200.0
 CELL_MARGIN = 1.5
-TILE = 40.0
 
 
 def message(text):
@@ -69,7 +72,6 @@ def inner_area(layout, top):
 
 
 def tiles(area, step, cut, dbu):
-    """Cut the area into tiles, so that each fill pass works on small polygons."""
     box = area.bbox()
     step = round(step / dbu)
     cut = round(cut / dbu)
@@ -89,14 +91,22 @@ def fill_cell(layout, name, boxes):
 
 
 def place(top, region, cell, footprint, step, dbu):
-    """Fill the region with the cell on a grid of step (x, y), each polygon
-    with its own origin, and return the cells placed."""
     box = db.DBox(*footprint).to_itype(dbu)
     top.fill_region(region, cell.cell_index(), box,
                     db.Vector(round(step[0] / dbu), 0), db.Vector(0, round(step[1] / dbu)),
                     None, None, db.Vector(), None)
-    return sum(instance.cell_inst.size() for instance in top.each_inst()
-               if instance.cell_index == cell.cell_index())
+
+    # Snap the fill to the manufacturing grid
+    # Each polygon's best origin can fall between grid points. The keep-outs
+    # are one grid step wider than the rules, so the snap breaks none.
+    grid = round(GRID / dbu)
+    placed = [instance for instance in top.each_inst() if instance.cell_index == cell.cell_index()]
+    for instance in placed:
+        array = instance.cell_inst
+        offset = array.trans.disp
+        array.trans = db.Trans(db.Vector(grid * round(offset.x / grid), grid * round(offset.y / grid)))
+        instance.cell_inst = array
+    return sum(instance.cell_inst.size() for instance in placed)
 
 
 def top_instances(layout, top, skip):
@@ -114,39 +124,41 @@ def top_instances(layout, top, skip):
 
 def fill_metals(layout, top, area, memories):
     dbu = layout.dbu
-    trans = sized(shapes(layout, top, TRANS), METAL_TRANS_SPACE, dbu)
+    trans = sized(shapes(layout, top, TRANS), METAL_TRANS_SPACE + GRID, dbu)
     blocked = shapes(layout, top, NO_METAL_FILL) + trans
     for name, number in METALS:
         start = time.time()
         metal = shapes(layout, top, (number, 0)) + shapes(layout, top, (number, 2))
-        keepout = sized(metal, METAL_SPACE, dbu) + blocked
+        keepout = sized(metal, METAL_SPACE + GRID, dbu) + blocked
         keepout += shapes(layout, top, (number, NO_FILL)) + shapes(layout, top, (number, SLIT))
         # Leave the SRAMs' own layers to them, because their arrays already
         # meet the density rules.
         if name != "Metal5":
-            keepout += sized(memories, METAL_SPACE, dbu)
-        free = tiles(area - keepout, TILE, 0.6, dbu)
+            keepout += sized(memories, METAL_SPACE + GRID, dbu)
+        # Cut the free area into tiles, since the fill is far faster on
+        # small polygons. Each tile takes its own grid origin.
+        free = tiles(area - keepout, METAL_TILE, METAL_FILL_SPACE + 2 * GRID, dbu)
 
         # Place 2 um squares, then 1 um squares where those do not fit
         large = fill_cell(layout, f"tynset_fill_{name.lower()}_2u", [(number, (0, 0, 2.0, 2.0))])
         count = place(top, free, large, (0, 0, 2.0, 2.0), (3.0, 3.0), dbu)
         placed = shapes(layout, top, (number, FILLER))
-        rest = free - sized(placed, 0.6, dbu)
+        rest = free - sized(placed, METAL_FILL_SPACE + GRID, dbu)
         small = fill_cell(layout, f"tynset_fill_{name.lower()}_1u", [(number, (0, 0, 1.0, 1.0))])
-        count += place(top, rest, small, (0, 0, 1.0, 1.0), (1.6, 1.6), dbu)
+        count += place(top, rest, small, (0, 0, 1.0, 1.0), (1.0 + METAL_FILL_SPACE,) * 2, dbu)
         message(f"{name} fill: {count} squares in {time.time() - start:.0f} s")
 
 
 def fill_front_end(layout, top, area, outlines, seal_cells):
     dbu = layout.dbu
     start = time.time()
-    keepout = sized(outlines, CELL_MARGIN, dbu)
+    keepout = sized(outlines, CELL_MARGIN + GRID, dbu)
     for layer, distance in FRONT_END.items():
         near = shapes(layout, top, layer, recursive=False)
         for cell in seal_cells:
             near += shapes(layout, cell, layer)
-        keepout += sized(near, distance, dbu)
-    free = tiles(area - keepout, 200.0, FRONT_END_SPACE, dbu)
+        keepout += sized(near, distance + GRID, dbu)
+    free = tiles(area - keepout, FRONT_END_TILE, FRONT_END_SPACE + 2 * GRID, dbu)
 
     # Place an active square and a poly square side by side, then smaller
     # pairs where those do not fit
@@ -157,21 +169,21 @@ def fill_front_end(layout, top, area, outlines, seal_cells):
         width = 2 * size + FRONT_END_SPACE
         count += place(top, free, cell, (0, 0, width, size), (width + FRONT_END_SPACE, size + 1.0), dbu)
         placed = shapes(layout, top, (1, FILLER)) + shapes(layout, top, (5, FILLER))
-        free = free - sized(placed, FRONT_END_SPACE, dbu)
+        free = free - sized(placed, FRONT_END_SPACE + GRID, dbu)
     message(f"Activ and GatPoly fill: {count} pairs in {time.time() - start:.0f} s")
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--input", required=True)
-    parser.add_argument("--output", required=True)
-    arguments = parser.parse_args()
+def global_density(layout, top, number, die):
+    layer = shapes(layout, top, (number, 0)) + shapes(layout, top, (number, FILLER))
+    return layer.merged().area() / die.area()
 
+
+def fill_gds(input_file, output_file):
     layout = db.Layout()
-    layout.read(arguments.input)
+    layout.read(input_file)
     top = layout.top_cells()
     if len(top) != 1:
-        fail(f"{arguments.input} has {len(top)} top cells")
+        fail(f"{input_file} has {len(top)} top cells")
     top = top[0]
 
     area = inner_area(layout, top)
@@ -186,7 +198,23 @@ def main():
 
     fill_front_end(layout, top, area, outlines, seal_cells)
     fill_metals(layout, top, area, memories)
-    layout.write(arguments.output)
+
+    # Check the global densities that the fill is there for
+    die = top.bbox()
+    for name, number, minimum in (("Activ", 1, 0.35), ("GatPoly", 5, 0.15)):
+        density = global_density(layout, top, number, die)
+        message(f"{name} density {100 * density:.2f}% (at least {100 * minimum:.0f}%)")
+        if density < minimum:
+            fail(f"{name} fill leaves the density under {100 * minimum:.0f}%")
+    layout.write(output_file)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--input", required=True)
+    parser.add_argument("--output", required=True)
+    arguments = parser.parse_args()
+    fill_gds(arguments.input, arguments.output)
 
 
 if __name__ == "__main__":

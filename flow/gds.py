@@ -10,6 +10,8 @@ import time
 
 import klayout.db as db
 
+import fill
+
 
 def message(text):
     print(f"tynset: {text}", flush=True)
@@ -106,10 +108,17 @@ def main():
                                ("input", merged), ("output", sealed)])
     check(sealed, top_name, die)
 
-    # Fill the metals inside the seal ring
-    # Activ and poly fill are left out, because on a die of this size they
-    # take far longer than the rest of the flow.
-    kit_script("filler.py", [("output_file", arguments.output), ("no_activ", None)], sealed)
+    # Fill the top metals with the kit's script
+    # The kit's script leaves the routed core short of Metal1 to Metal5 and
+    # takes far too long for Activ and GatPoly on a die of this size, so the
+    # lower layers get a fill of their own.
+    top_metals = str(work / "top_metals.gds")
+    kit_script("filler.py", [("output_file", top_metals), ("no_activ", None), ("no_metal", None)], sealed)
+
+    # Fill Activ, GatPoly and Metal1 to Metal5
+    start = time.time()
+    fill.fill_gds(top_metals, arguments.output)
+    message(f"fill took {time.time() - start:.0f} s")
     check(arguments.output, top_name, die)
 
 

@@ -29,7 +29,7 @@ $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def &: $(LAYOUT_DIR)/9_route.odb flo
 
 # The stream-out reads the DEF, since the open tools cannot read the
 # router's database.
-$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/gds.py
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/gds.py flow/fill.py
 	@mkdir -p $(LAYOUT_DIR)/logs
 	@echo "layout: gds"
 	@start=$$(date +%s); \
