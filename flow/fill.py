@@ -37,6 +37,8 @@ METAL_FILL_SPACE = 0.6
 METAL_TRANS_SPACE = 1.0
 METAL_TILE = 40.0
 FRONT_END_SPACE = 1.1
+ACTIV_FILL_SPACE = 0.42
+POLY_FILL_SPACE = 0.8
 FRONT_END_TILE = 200.0
 CELL_MARGIN = 1.5
 
@@ -109,6 +111,40 @@ def place(top, region, cell, footprint, step, dbu):
     return sum(instance.cell_inst.size() for instance in placed)
 
 
+def clear_conflicts(layout, top, layers, cells):
+    # Remove the fill that breaks a fill spacing
+    # The fill places each part of a free polygon on a grid of its own, so
+    # squares of two parts can meet closer than the rule at their corners.
+    # The few that do are taken out, together with the square they face.
+    dbu = layout.dbu
+    names = {cell.cell_index() for cell in cells}
+    removed = 0
+    for attempt in range(3):
+        markers = db.Region()
+        for layer, space in layers:
+            markers += shapes(layout, top, (layer, FILLER)).space_check(round(space / dbu)).polygons()
+        if markers.is_empty():
+            return removed
+        for marker in markers.each():
+            box = marker.bbox().enlarged(db.Vector(1, 1))
+            for instance in list(top.each_touching_inst(box)):
+                if instance.cell_index not in names:
+                    continue
+                array = instance.cell_inst
+                cell_box = layout.cell(array.cell_index).bbox()
+                places = [array.trans.disp]
+                if array.is_regular_array():
+                    places = [array.trans.disp + array.a * i + array.b * j
+                              for i in range(array.na) for j in range(array.nb)]
+                instance.delete()
+                for place_at in places:
+                    if cell_box.moved(place_at).touches(box):
+                        removed += 1
+                    else:
+                        top.insert(db.CellInstArray(array.cell_index, db.Trans(place_at)))
+    fail(f"fill spacing still broken after removing {removed} fill cells")
+
+
 def top_instances(layout, top, skip):
     outlines = db.Region()
     memories = db.Region()
@@ -146,7 +182,9 @@ def fill_metals(layout, top, area, memories):
         rest = free - sized(placed, METAL_FILL_SPACE + GRID, dbu)
         small = fill_cell(layout, f"tynset_fill_{name.lower()}_1u", [(number, (0, 0, 1.0, 1.0))])
         count += place(top, rest, small, (0, 0, 1.0, 1.0), (1.0 + METAL_FILL_SPACE,) * 2, dbu)
-        message(f"{name} fill: {count} squares in {time.time() - start:.0f} s")
+        removed = clear_conflicts(layout, top, [(number, METAL_SPACE)], [large, small])
+        message(f"{name} fill: {count - removed} squares in {time.time() - start:.0f} s, "
+                f"{removed} removed for spacing")
 
 
 def fill_front_end(layout, top, area, outlines, seal_cells):
@@ -163,14 +201,18 @@ def fill_front_end(layout, top, area, outlines, seal_cells):
     # Place an active square and a poly square side by side, then smaller
     # pairs where those do not fit
     count = 0
+    cells = []
     for size in (4.5, 2.0):
         cell = fill_cell(layout, f"tynset_fill_activ_poly_{size:g}u".replace(".", "p"),
                          [(1, (0, 0, size, size)), (5, (size + FRONT_END_SPACE, 0, 2 * size + FRONT_END_SPACE, size))])
+        cells.append(cell)
         width = 2 * size + FRONT_END_SPACE
         count += place(top, free, cell, (0, 0, width, size), (width + FRONT_END_SPACE, size + 1.0), dbu)
         placed = shapes(layout, top, (1, FILLER)) + shapes(layout, top, (5, FILLER))
         free = free - sized(placed, FRONT_END_SPACE + GRID, dbu)
-    message(f"Activ and GatPoly fill: {count} pairs in {time.time() - start:.0f} s")
+    removed = clear_conflicts(layout, top, [(1, ACTIV_FILL_SPACE), (5, POLY_FILL_SPACE)], cells)
+    message(f"Activ and GatPoly fill: {count - removed} pairs in {time.time() - start:.0f} s, "
+            f"{removed} removed for spacing")
 
 
 def global_density(layout, top, number, die):

@@ -168,6 +168,34 @@ pdngen
 stage_message [format "pin edge straps: %d along %d SRAM edges, %d rail via stacks added to %d" \
     $straps $edges [expr {[rail_stacks] - $stacks_before}] $stacks_before]
 
+# Remove the vias under the bond pads
+# The existing grid also joins the supply bond pads' own TopMetal1 and
+# TopMetal2, and the kit bars TopVia2 under a pad opening (Pad.kR). The bond
+# pad cell joins its two layers itself.
+set bond_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $pad_master_bond} {
+        lappend bond_boxes [$inst getBBox]
+    }
+}
+set pad_vias 0
+foreach name {VDD VSS} {
+    foreach wire [[$block findNet $name] getSWires] {
+        foreach box [$wire getWires] {
+            if {![$box isVia]} continue
+            foreach bond $bond_boxes {
+                if {[$box xMax] > [$bond xMin] && [$box xMin] < [$bond xMax] &&
+                    [$box yMax] > [$bond yMin] && [$box yMin] < [$bond yMax]} {
+                    odb::dbSBox_destroy $box
+                    incr pad_vias
+                    break
+                }
+            }
+        }
+    }
+}
+stage_message "removed $pad_vias vias under the bond pads"
+
 foreach net {VDD VSS} {
     check_power_grid -net $net -floorplanning
 }
