@@ -2150,6 +2150,57 @@ module tynset_tb;
     ring_read(ADDR_CHIP_ID);
   endtask
 
+  // rst_n, then a STATUS read of side s whose snapshot falls on the 258th core edge after rst_n rises
+  task automatic reset_ready_edge(int s);
+    int r7;
+    int snapshot_edge;
+    int first_edge;
+    int id;
+    realtime t7;
+    realtime asserted;
+    realtime release_at;
+    logic [15:0] value;
+    ring_wait_idle();
+    chip_reset_assert();
+    asserted = $realtime;
+
+    // put position 7 on a ring edge that lies well inside a core cycle
+    r7 = ring_edge_after($realtime + 230.0 + 258 * core_period);
+    t7 = ring_time(r7);
+    while (t7 - core_time(core_edge_after(t7) - 1) < 1.5 || core_time(core_edge_after(t7)) - t7 < 1.5) begin
+      r7++;
+      t7 = ring_time(r7);
+    end
+    snapshot_edge = core_edge_after(t7) + 2;
+
+    // release rst_n inside the core cycle before edge 1, clear of the AFE and ring edges
+    first_edge = snapshot_edge - 257;
+    release_at = core_time(first_edge - 1) + 0.8;
+    while (release_at < core_time(first_edge) - 0.8 &&
+           (release_at - afe_time(afe_edge_after(release_at) - 1) < 0.8 || afe_time(afe_edge_after(release_at)) - release_at < 0.8 ||
+            release_at - ring_time(ring_edge_after(release_at) - 1) < 0.8 || ring_time(ring_edge_after(release_at)) - release_at < 0.8))
+      release_at += 0.1;
+    if (release_at >= core_time(first_edge) - 0.8 || release_at - asserted < 200.0)
+      plan_fault($sformatf("no rst_n release found for a snapshot on core edge %0d", snapshot_edge));
+    #(release_at - $realtime);
+    chip_reset_release();
+    ports_start(20, 24, 0, r7 - 7 - ring_edge_after(release_at) - 2);
+    if (ring_next_edge != r7 - 7) plan_fault("first ring frame after rst_n moved");
+
+    // The side leaves reset on core edge 2 and writes its 256 clear words on edges 3 to 258 at the
+    // earliest, so a snapshot on edge 258 still reads READY low. The request toggle leaves on
+    // position 7, well clear of a core edge, so the snapshot is taken on the third core edge after it.
+    id = ring_issue(1'b0, side_addr(s, REG_STATUS), 16'd0, 0.0, 0);
+    ring_wait(id);
+    wait (ring_seen.exists(id) || stopping);
+    value = ring_seen.exists(id) ? ring_seen[id] : 16'd0;
+    if (ring_done_t7[id] != t7) plan_fault($sformatf("STATUS read took position 7 at %0.1f ns, planned for %0.1f ns", ring_done_t7[id], t7));
+    $display("bench: side %s STATUS 0x%04h with its snapshot on core edge %0d after rst_n rose", side_name(s), value, snapshot_edge - first_edge + 1);
+    if (value[3])
+      mismatch($sformatf("side %s READY is high in a snapshot on the 258th core edge after rst_n rose at %0.1f ns, before its memory clear can end",
+                         side_name(s), release_at));
+  endtask
+
   task automatic run_reset();
     int first [2];
     int m;
@@ -2206,6 +2257,13 @@ module tynset_tb;
       activate(1, CASE_ECHO, 0, first[1]);
       wait_frame(0, first[0] + 5);
     end
+
+    // READY of each side read just before its memory clear can end
+    reset_ready_edge(0);
+    reset_ready_edge(1);
+    activate(0, CASE_ECHO, 0, first[0]);
+    activate(1, CASE_ECHO, 0, first[1]);
+    wait_frame(0, first[0] + 5);
 
     // rst_n while a soft reset is held
     ring_wait_idle();
