@@ -71,11 +71,51 @@ design. A record of each run stands beside this table.
      - ``route.rst``
    * - first whole sign-off run
      - 4c7bebd
-     - sign-off
+     - sign-off, netlist checks stopped
      - 
      - 
      - 
      - 
      - 
      - 
+     - ``signoff.rst``
+   * - second whole run, 2373 um die
+     - e998959
+     - sign-off, OPEN
+     - +1.086
+     - 0
+     - +0.089
+     - 0
+     - 38
+     - 
+     - ``signoff.rst``
+   * - third whole run, final outline
+     - 9c08bba
+     - sign-off, OPEN
+     - +0.804
+     - 0
+     - +0.085
+     - 0
+     - 19,522
+     - 
+     - ``signoff.rst``
+   * - fourth whole run, pin edge straps
+     - e13c622
+     - sign-off, OPEN
+     - +0.896
+     - 0
+     - +0.102
+     - 0
+     - 11,341
+     - 832,900
+     - ``signoff.rst``
+   * - fifth whole run, vias and fill spacing
+     - f3b4757
+     - sign-off, one open item
+     - +0.896
+     - 0
+     - +0.102
+     - 0
+     - 0
+     - 832,900
      - ``signoff.rst``

@@ -77,3 +77,105 @@ GDS stage had left out, and more metal fill.
 The IR map of the uniform grid at the virus draw is in ``ir_before_vdd.png``
 of the run on the final outline, with its worst tile at the SRAM pin edges of
 side B's lane channel.
+
+Third run, final outline
+------------------------
+
+The run on the layout of commit 9c08bba (1587.8 um core, 52.85%
+utilization) passed every check but routing and drc. The GDS had been made
+with an intermediate own fill, which left about 19,000 fill shapes off the
+5 nm grid on Metal1 and Metal3 to Metal5 and 198 MxFil.b markers, for 19,522
+markers in all. Setup slack was +0.804 ns at the slow corner in ``func`` and
+``mbist``, hold +0.067 ns (``shift``, fast), and the IR drop 0.80% on VDD
+(9.61 mV) and 0.57% on VSS. Its VDD map, ``ir_before_vdd.png``, is the map
+of the uniform grid, with the worst tiles at the SRAM pin edges of side B's
+lane channel.
+
+The fill was changed to snap every fill array to the grid (commit e13c622),
+and TopMetal1 straps were added along the SRAM pin edges (commit 60d1458).
+
+Fourth run, pin edge straps and grid-snapped fill
+-------------------------------------------------
+
+Before the run, the kit's deck was run by hand on the new GDS. Its density,
+off-grid and filler tables found no marker. The whole run on the layout of
+commit e13c622 then found 11,341 DRC markers in rules that those tables do
+not hold:
+
+.. code-block:: none
+
+    OPEN  drc          3 of 10 items passed, 4376 s
+          fail rule/GFil.c: 1 of 'Min. GatPoly:filler space = 0.80'
+          fail rule/M2Fil.b: 105 of 'Min. Metal2:filler space = 0.42'
+          fail rule/M3Fil.b: 79 ..., M4Fil.b: 25 ..., M5Fil.b: 3 ...
+          fail rule/Pad.gR: 1332 of 'Min. recommended TopMetal1 (within dfpad)
+               enclosure of TopVia2 = 1.40'
+          fail rule/Pad.kR: 9796 of 'TopVia2 under Pad not allowed ...'
+
+Every Pad marker lay on one of the ten core supply bond pads. The pin edge
+straps are joined to the grid as an existing grid, and that step also joined
+the bond pads' own TopMetal1 and TopMetal2 by a 70 um TopVia2 array under
+each pad opening. The power grid stage now removes any via that overlaps a
+bond pad (10 arrays). The fill markers were pairs of squares 0.34 to 0.40 um
+apart at their corners. The fill tool puts each part of a free polygon on a
+grid of its own, so two parts of one polygon can meet closer than the rule.
+``fill.py`` now removes the squares that break the spacing and fails if any
+remain (commit f3b4757). A flat space check of the fill layers found 105, 79,
+25 and 3 metal markers and one GatPoly marker on this run's GDS, as sign-off
+did, and none on the next.
+
+Everything else passed. Setup slack was +0.896 ns at the slow corner in
+``func`` and ``mbist`` and +15.71 ns in ``shift``, hold +0.049 ns (``shift``,
+fast) and +0.102 ns in ``func``. The IR drop fell to 0.75% on VDD (9.05 mV)
+and 0.56% on VSS (6.70 mV) at 87.7 mW. With the straps, the worst VDD tile
+moved from the pin edges to the middle of the core, where the drop follows
+the distance to the pads.
+
+Fifth run, DRC clean
+--------------------
+
+The run on the layout of commit f3b4757 found no DRC marker, and the drc
+item failed only because its pending row had nothing left to hold:
+
+.. code-block:: none
+
+    FAIL  drc          3 of 4 items passed, 4314 s
+          fail pending/*: nothing fails under the pending row tynset:drc: remove the row
+          note: not counted: 853 markers inside black boxes, where a bond pad
+          meets its I/O cell (Pad.fR_M2, ... Pad.fR_TM2)
+    SIGNOFF FAIL tynset (not signed off): 27 passed; failed: drc; open: routing
+
+The row was removed. The one open item is the locked top layer against the
+bond pads' openings (``signoff/pending``). The Pad.fR markers that sign-off
+does not count are recommended rules for the metal that leaves a bond pad,
+where the kit's bond pad meets the kit's I/O cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, slow corner (func, mbist; shift)
+     - +0.896 ns; +15.71 ns
+   * - hold slack, fast corner (func, mbist; shift)
+     - +0.102 ns; +0.049 ns
+   * - clock skew, clock slew, port skew
+     - 0.62 ns, 52 ps, 53 ps
+   * - power of the workload run
+     - 87.7 mW (34.3 mW in the SRAMs, 14.8 mW in the clock)
+   * - IR drop at that power
+     - 0.76% on VDD (9.07 mV), 0.56% on VSS (6.71 mV)
+   * - router violations, DRC markers
+     - 0, 0
+   * - utilization, logic cells
+     - 52.88%, 41,143
+   * - coverage of lines and branches, mutants caught (all, control)
+     - 99.1%, 98.0%; 93%, 80%
+
+The IR maps after the hot-spot work, ``ir_after_vdd.png`` and
+``ir_after_vss.png``, are drawn from this run at the 12 mV scale of the maps
+before it. The rtl check passed with a note that 625 of 21,423 compare points
+(the top bits of each equalizer's ``error_level``) rest on 20,000 random
+cycles rather than a proof. The bench changed while this run was under way,
+so its bench, coverage and mutant figures are taken again on the final
+commit.
