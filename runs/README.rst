@@ -119,3 +119,13 @@ design. A record of each run stands beside this table.
      - 0
      - 832,900
      - ``signoff.rst``
+   * - sixth whole run, final commit
+     - 43ece20
+     - sign-off, one open item
+     - +0.896
+     - 0
+     - +0.102
+     - 0
+     - 0
+     - 832,900
+     - ``signoff.rst``

@@ -179,3 +179,22 @@ before it. The rtl check passed with a note that 625 of 21,423 compare points
 cycles rather than a proof. The bench changed while this run was under way,
 so its bench, coverage and mutant figures are taken again on the final
 commit.
+
+Sixth run, final commit
+-----------------------
+
+The run on commit 43ece20, the same layout with the ``reset`` run that
+catches mutant 21, ends with the top-layer item alone:
+
+.. code-block:: none
+
+    PASS  drc          3 of 3 items passed, 4230 s
+    PASS  lvs          21 of 21 items passed, 1788 s
+    PASS  mutants      2 of 2 items passed, 813 s
+    SIGNOFF OPEN tynset (not signed off): 28 passed; open: routing
+
+Every figure of the fifth run's table stands, and mutants caught rose to 28 of
+30 (93%), with 16 of 20 (80%) in control logic. The twelve bench runs took
+42.6 s in this run, which shared the machine with the project's own checks,
+and 27.4 s alone.
+
