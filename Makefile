@@ -20,6 +20,7 @@ endif
 # kit views, as the layout and sign-off read them
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT FLOW_HOME
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAMS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
