@@ -65,10 +65,16 @@ does not repeat it.
      - wrappers of ``sg13g2_slgcp_1``, two-flop synchronizer, reset
        synchronizer
 
-``FFE_TAPS`` is a package parameter with a range of 16 to 32 and a planned
-value of 24. You set it once, after the first synthesis, to the value that
-brings the logic cell count (buffers and ties aside) nearest 33,000. The echo
-canceller and the throughput do not change with it.
+``FFE_TAPS`` is a package parameter with a range of 16 to 32. It is set to
+16, the length that brings the logic cell count (buffers and ties aside)
+nearest the first estimate of about 33,000. The echo canceller and the
+throughput do not change with it.
+
+The planned size of the chip is 41,143 logic cells, as measured at 16 taps by
+the trial synthesis of the equalizer length and by the sixth whole sign-off
+run (commit 43ece20). The first estimate of about 33,000 left out most of the
+fixed units, which hold about 37,000 logic cells by themselves, so no allowed
+length reaches it.
 
 .. list-table:: Memories of each side
    :header-rows: 1

@@ -70,8 +70,11 @@ hidden a 1 ps miss (see ``route.rst``).
 
 The top-layer item is a conflict between the locked limit and the pad ring:
 the ports are the bond pads' openings, on TopMetal2, while every signal wire
-stands on Metal2 to Metal5. It stays in ``signoff/pending`` until the limit's
-reading is settled. The density markers need Activ and GatPoly fill, which the
+stands on Metal2 to Metal5. It stayed in ``signoff/pending`` until the
+limit's reading was settled. The locked limits have since dropped the top
+layer, which counted the ports, and hold the rule that signal wires stay on
+Metal1 to Metal5 by goals of zero signal wire length on TopMetal1 and
+TopMetal2; the row is gone. The density markers need Activ and GatPoly fill, which the
 GDS stage had left out, and more metal fill.
 
 The IR map of the uniform grid at the virus draw is in ``ir_before_vdd.png``
@@ -145,8 +148,9 @@ item failed only because its pending row had nothing left to hold:
           meets its I/O cell (Pad.fR_M2, ... Pad.fR_TM2)
     SIGNOFF FAIL tynset (not signed off): 27 passed; failed: drc; open: routing
 
-The row was removed. The one open item is the locked top layer against the
-bond pads' openings (``signoff/pending``). The Pad.fR markers that sign-off
+The row was removed. The one open item was the locked top layer against the
+bond pads' openings, which the locked limits have since replaced by the
+signal wire length goals on TopMetal1 and TopMetal2. The Pad.fR markers that sign-off
 does not count are recommended rules for the metal that leaves a bond pad,
 where the kit's bond pad meets the kit's I/O cell.
 

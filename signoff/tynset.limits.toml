@@ -6,8 +6,11 @@ cells = 66000
 [limits]
 ir_drop_pct = 1.6
 
+# Signal wires stay on Metal1 to Metal5. The chip's ports are the bond
+# pads' openings on TopMetal2, so the limit is held on the signal wire
+# length of each top layer (goals below) rather than on a top layer, which
+# would count the ports.
 [routing]
-top_layer = "Metal5"
 top_supply_layer = "TopMetal2"
 
 [decks]
@@ -85,3 +88,16 @@ load_ff = 5000
 [[goal]]
 figure = "bench_echo_pass_cycles"
 max = 256
+
+[[goal]]
+figure = "wire_length_TopMetal1_um"
+max = 0
+
+[[goal]]
+figure = "wire_length_TopMetal2_um"
+max = 0
+
+# outline fixed at RTL freeze: 2328 um square die at 53% core utilization
+[[goal]]
+figure = "die_area_um2"
+max = 5419584
