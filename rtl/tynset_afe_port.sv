@@ -82,6 +82,12 @@ module tynset_afe_port (
     end
   end
 
+  // The core samples the symbol words on the synchronized toggle alone, so
+  // they must hold between toggles.
+  assert property (@(posedge clk_afe_g) disable iff (!rst_afe_n)
+      (sym_r0 != $past(sym_r0) || sym_r1 != $past(sym_r1) || sym_x != $past(sym_x)) |-> sym_toggle != $past(sym_toggle))
+    else $error("symbol words changed without their toggle");
+
   // DAC frame
   // Both 16-bit slots carry the same sample.
   assign transmit_word = boundary ? tx_sample : dac_word;

@@ -29,3 +29,17 @@ layout:
 
 After the freeze, a change to ``rtl/`` needs a reason from a report, a review
 or a failing test, named in its commit and in this folder.
+
+Changes after the freeze
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - an assertion in ``tynset_afe_port`` that the symbol words change only
+       with their toggle
+     - mutant 104 of the sixth whole sign-off run (side A's ``sym_x`` enable
+       inverted) survived every bench run, although the qualified crossing of
+       the symbol words rests on this property. The assertion adds no logic.
