@@ -4,6 +4,12 @@ BUILD := build
 DESIGN_JSON ?= design.json
 THREADS ?= 4
 
+# Give unchanged sources back the dates of the last build, so that a new
+# checkout redoes only the stages whose inputs changed in content.
+ifneq ($(wildcard $(BUILD)/.),)
+KEEP_DATES := $(shell python3 scripts/keep_dates.py $(BUILD)/source_dates.json)
+endif
+
 # design, from the design description
 design = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(" ".join($(1)) if isinstance($(1), list) else $(1))')
 DESIGN_TOP := $(call design,d["top"])
