@@ -102,9 +102,12 @@ function:
 check: lock function ci-flow equivalence early check-floorplan
 
 # the whole sign-off, then the project's own checks and their planted faults
+# and the hand-off package; RELEASE=1 applies the release bars and RECORD=1
+# renews runs/signoff.csv
+SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECORD)),--record)
 signoff: $(FINAL_DEF) $(FINAL_GDS) views
-	signoff run $(SIGNOFF_CONFIG)
-	$(MAKE) checks checks-fail check-floorplan check-floorplan-fails model-check
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
+	$(MAKE) checks checks-fail check-floorplan check-floorplan-fails model-check handoff handoff-fails
 
 clean:
 	rm -rf $(SYNTH_DIR) $(CHECK_DIR) $(EQ_DIR) $(LAYOUT_DIR) $(BUILD)/signoff

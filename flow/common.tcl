@@ -41,7 +41,8 @@ proc read_kit {{corners slow}} {
 
 # Read constraints, and fail on any object that they name and the design
 # lacks, since the timer only warns and goes on without it.
-proc read_constraints {sdc} {
+# Extracted layouts skip the layer values of the estimate.
+proc read_constraints {sdc {layer_values 1}} {
     if {![file exists $sdc]} {
         stage_fail "constraints $sdc are missing"
     }
@@ -54,7 +55,9 @@ proc read_constraints {sdc} {
     }
     set_timing_derate -early $::derate_early
     set_timing_derate -late $::derate_late
-    source $::rc_script
+    if {$layer_values} {
+        source $::rc_script
+    }
 }
 
 proc define_mode_scenes {} {
@@ -118,13 +121,17 @@ proc save_stage {name} {
 }
 
 # Instances below the core whose names match a pattern, in the separator of
-# the flattened netlist.
+# the flattened netlist. A pattern that matches nothing fails the stage,
+# since a renamed unit would otherwise leave its cells out unseen.
 proc core_instances {pattern} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[string match "u_core.$pattern" [$inst getName]]} {
             lappend found $inst
         }
+    }
+    if {[llength $found] == 0} {
+        stage_fail "no instance matches u_core.$pattern"
     }
     return $found
 }
@@ -537,4 +544,24 @@ proc check_supply_pins {} {
         stage_fail "$open supply pins are unconnected"
     }
     stage_message "every supply pin is connected"
+}
+
+# Copy a parasitics file with its capacitance unit scaled, for a corner's
+# RC spread.
+proc scale_spef {source scale target} {
+    set input [open $source]
+    set output [open $target w]
+    set scaled 0
+    while {[gets $input line] >= 0} {
+        if {!$scaled && [regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
+            set line "*C_UNIT [expr {$value * $scale}] $unit"
+            set scaled 1
+        }
+        puts $output $line
+    }
+    close $input
+    close $output
+    if {!$scaled} {
+        stage_fail "$source has no capacitance unit"
+    }
 }

@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 set_thread_count [setting_from_env FINISH_THREADS 4]
 read_kit
-read_db $results_dir/9_route.odb
+read_db $results_dir/9_eco.odb
 set block [ord::get_db_block]
 file mkdir $results_dir/reports
 

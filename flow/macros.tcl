@@ -118,8 +118,7 @@ dict for {name patterns} $region_cells {
         }
     }
     if {[llength $members] == 0} {
-        stage_message "region $name has no cells"
-        continue
+        stage_fail "region $name has no standard cells"
     }
     set region [odb::dbRegion_create $block $name]
     $region setRegionType INCLUSIVE

@@ -9,10 +9,11 @@ CORNER_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/tynset_chip_$(corne
 DESIGN_VIEWS := $(VIEW_DIR)/tynset_chip.lef
 ROUTE_SDC_FILES := $(SDC_FILES) constraints/tynset_common.tcl
 
-.PHONY: cts route finish gds views layout-final
+.PHONY: cts route eco finish gds views layout-final
 
 cts: $(LAYOUT_DIR)/8_cts.odb
 route: $(LAYOUT_DIR)/9_route.odb
+eco: $(LAYOUT_DIR)/9_eco.odb $(LAYOUT_DIR)/reports/eco_after.rpt
 finish: $(LAYOUT_DIR)/final.odb
 gds: $(LAYOUT_DIR)/final.gds
 views: $(DESIGN_VIEWS) $(CORNER_VIEWS)
@@ -24,7 +25,18 @@ $(LAYOUT_DIR)/8_cts.odb: $(LAYOUT_DIR)/7_place.odb flow/cts.tcl $(ROUTE_SDC_FILE
 $(LAYOUT_DIR)/9_route.odb: $(LAYOUT_DIR)/8_cts.odb flow/route.tcl $(ROUTE_SDC_FILES) $(LAYOUT_SETTINGS)
 	$(call layout_stage,route,ROUTE_THREADS=8)
 
-$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def &: $(LAYOUT_DIR)/9_route.odb flow/finish.tcl
+# The repair on the routed database times it with parasitics that the open
+# tool extracts, before and after.
+$(LAYOUT_DIR)/eco/9_route_slow.spef $(LAYOUT_DIR)/eco/9_route_fast.spef &: $(LAYOUT_DIR)/9_route.odb flow/eco_timing.tcl $(ROUTE_SDC_FILES)
+	$(call layout_stage,eco_timing,ECO_LAYOUT=9_route ECO_LABEL=before ECO_THREADS=4,eco_before,$(OPENROAD) -exit -no_splash)
+
+$(LAYOUT_DIR)/9_eco.odb: $(LAYOUT_DIR)/eco/9_route_slow.spef $(LAYOUT_DIR)/eco/9_route_fast.spef flow/eco.tcl
+	$(call layout_stage,eco,ECO_THREADS=8)
+
+$(LAYOUT_DIR)/reports/eco_after.rpt: $(LAYOUT_DIR)/9_eco.odb flow/eco_timing.tcl
+	$(call layout_stage,eco_timing,ECO_LAYOUT=9_eco ECO_LABEL=after ECO_THREADS=4,eco_after,$(OPENROAD) -exit -no_splash)
+
+$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def &: $(LAYOUT_DIR)/9_eco.odb $(LAYOUT_DIR)/reports/eco_after.rpt flow/finish.tcl
 	$(call layout_stage,finish,FINISH_THREADS=4)
 
 # The stream-out reads the DEF, since the open tools cannot read the
@@ -48,3 +60,22 @@ $(VIEW_DIR)/tynset_chip_%.lib: $(LAYOUT_DIR)/final.def flow/views.tcl $(ROUTE_SD
 
 $(DESIGN_VIEWS): $(LAYOUT_DIR)/final.def flow/views.tcl $(ROUTE_SDC_FILES)
 	$(call layout_stage,views,VIEW_THREADS=4,views_design)
+
+# Hand-off package
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_VIEWS := $(FINAL_GDS)=tynset_chip.gds $(VIEW_DIR)/tynset_chip.lef $(VIEW_DIR)/tynset_chip.v \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/tynset_chip_$(corner).lib $(VIEW_DIR)/tynset_chip_$(corner).spef) \
+  $(foreach mode,$(MODES),$(VIEW_DIR)/tynset_chip_$(mode).sdc)
+
+.PHONY: handoff handoff-fails
+handoff: $(FINAL_GDS) views
+	@$(PYTHON) scripts/handoff.py --out $(HANDOFF_DIR) --commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown) \
+	  $(HANDOFF_VIEWS)
+
+# The package must refuse a missing view.
+handoff-fails:
+	@if $(PYTHON) scripts/handoff.py --out $(BUILD)/handoff_fault $(HANDOFF_VIEWS) $(VIEW_DIR)/tynset_chip_none.lib \
+	    > $(BUILD)/handoff_fault.log 2>&1; then \
+	  cat $(BUILD)/handoff_fault.log; echo "handoff-fails: a missing view passed"; exit 1; fi
+	@grep "FAIL" $(BUILD)/handoff_fault.log
+	@echo "handoff-fails: the package refused a missing view, as it must"

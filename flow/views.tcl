@@ -50,10 +50,14 @@ if {$corner eq ""} {
 }
 
 # Extract the parasitics
-# The kit gives one set of extraction rules, so every corner gets the same
-# wires and differs by its cells alone.
+# The kit gives one set of extraction rules, so the slow corner takes its
+# capacitance 12% higher (maximum RC) and the fast corner 12% lower (minimum
+# RC), as the routed-database repair does.
+set corner_scales {slow 1.12 typ 1.0 fast 0.88}
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $view_dir/tynset_chip_$corner.spef
+write_spef $view_dir/tynset_chip_${corner}_nominal.spef
+scale_spef $view_dir/tynset_chip_${corner}_nominal.spef [dict get $corner_scales $corner] $view_dir/tynset_chip_$corner.spef
+file delete $view_dir/tynset_chip_${corner}_nominal.spef
 read_spef -name $corner $view_dir/tynset_chip_$corner.spef
 
 # Report each mode

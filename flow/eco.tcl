@@ -1,0 +1,178 @@
+# Repair on the routed database
+
+source [file join [file dirname [info script]] common.tcl]
+
+set_thread_count [setting_from_env ECO_THREADS 8]
+read_kit {slow fast}
+read_db $results_dir/9_route.odb
+set block [ord::get_db_block]
+set spef_dir $results_dir/eco
+set report_dir $results_dir/reports
+set eco_modes [list \
+    func $sdc_func \
+    shift [file join [file dirname $sdc_func] tynset_shift.sdc] \
+    mbist [file join [file dirname $sdc_func] tynset_mbist.sdc]]
+
+# Read the extracted parasitics of each corner
+foreach corner {slow fast} {
+    set spef $spef_dir/9_route_$corner.spef
+    if {![file exists $spef]} {
+        stage_fail "parasitics $spef are missing"
+    }
+    read_spef -name $corner $spef
+}
+
+# Read every mode at both corners
+set ::clock_tree_built 1
+foreach {mode sdc} $eco_modes {
+    set_mode $mode
+    foreach corner {slow fast} {
+        define_scene ${mode}_$corner -mode $mode -liberty [set ${corner}_libs] -spef $corner
+    }
+    read_constraints $sdc 0
+    set_propagated_clock [all_clocks]
+}
+source $rc_script
+set_layers
+
+proc report_eco_scenes {label} {
+    foreach {mode sdc} $::eco_modes {
+        foreach corner {slow fast} {
+            set handle [sta::find_scene ${mode}_$corner]
+            stage_message [format "%s %s %s: setup %.3f ns, hold %.3f ns" $label $mode $corner \
+                [expr {[sta::worst_slack_scene $handle max] * 1e9}] [expr {[sta::worst_slack_scene $handle min] * 1e9}]]
+        }
+    }
+    stage_message [format "%s: %d slew, %d capacitance and %d fanout misses" $label \
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+}
+report_eco_scenes "before repair"
+
+# Note each cell and each net's pins
+proc net_pins {net} {
+    lsort [lmap iterm [$net getITerms] {
+        concat [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+    }]
+}
+set cells_before {}
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set nets_before {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set nets_before [$net getName] [net_pins $net]
+    }
+}
+
+# Repair
+# Hold keeps 0.12 ns in hand over the constraints' uncertainty, so that
+# every mode keeps 0.10 ns at sign-off. Setup repair and hold buffers keep
+# the setup slack that the routed layout already has.
+set eco_hold_margin 0.12
+set eco_setup_margin 0.9
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+
+# Legalize only the new and resized cells
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# List the changes
+set added {}
+set resized {}
+set moved {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} {
+        lappend added "$name [[$inst getMaster] getName]"
+        continue
+    }
+    lassign [dict get $cells_before $name] master location
+    if {$master ne [[$inst getMaster] getName]} {
+        lappend resized "$name $master [[$inst getMaster] getName]"
+    } elseif {$location ne [$inst getLocation]} {
+        lappend moved $name
+    }
+}
+set removed {}
+dict for {name record} $cells_before {
+    if {[$block findInst $name] eq "NULL"} {
+        lappend removed "$name [lindex $record 0]"
+    }
+}
+
+# Unroute every net whose pins changed or moved
+set touched {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+        dict set touched $name 1
+    }
+}
+foreach name $moved {
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] 1
+        }
+    }
+}
+foreach name [dict keys $touched] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental
+
+set changes [open $report_dir/eco_changes.txt w]
+puts $changes "# Changes of the routed-database repair, written by flow/eco.tcl"
+puts $changes "# [llength $added] added, [llength $resized] resized, [llength $removed] removed, [llength $moved] moved, [dict size $touched] nets rerouted"
+foreach line $added { puts $changes "added $line" }
+foreach line $resized { puts $changes "resized $line" }
+foreach line $removed { puts $changes "removed $line" }
+foreach line $moved { puts $changes "moved $line" }
+close $changes
+stage_message "repair: [llength $added] cells added, [llength $resized] resized, [llength $removed] removed, [llength $moved] moved, [dict size $touched] nets to reroute"
+
+# Route the changed nets
+if {[dict size $touched] > 0} {
+    set start [clock seconds]
+    detailed_route -output_drc $report_dir/9_eco_drc.rpt -verbose 1
+    set violations [detailed_route_num_drvs]
+    stage_message "detailed route: $violations violations after [expr {[clock seconds] - $start}] s"
+    if {$violations > 0} {
+        stage_fail "$violations router violations remain after the repair, see $report_dir/9_eco_drc.rpt"
+    }
+}
+
+# Repair antennas on the rerouted nets
+set antennas [check_antennas -report_file $report_dir/9_eco_antenna.rpt]
+for {set round 1} {$antennas > 0 && $round <= 3} {incr round} {
+    set diodes [repair_antennas sg13g2_antennanp -ratio_margin 10]
+    stage_message "antenna repair round $round: $antennas nets, $diodes diodes"
+    detailed_placement
+    detailed_route -output_drc $report_dir/9_eco_drc.rpt -verbose 1
+    set antennas [check_antennas -report_file $report_dir/9_eco_antenna.rpt]
+}
+if {$antennas > 0} {
+    stage_fail "$antennas nets break the antenna rules after the repair"
+}
+check_placement -verbose
+connect_supplies
+check_supply_pins
+save_stage 9_eco
