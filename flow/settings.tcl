@@ -112,8 +112,8 @@ set allowed_orientations {R0 MX}
 set sram_cell_reach 100.0
 
 # Regions
-# Patterns match instance names below u_core. A region with no cells is
-# reported and skipped.
+# Patterns match instance names below u_core. A pattern that matches no
+# instance stops the stage.
 set hist_strip_height 60.0
 set region_fill_limit 0.8
 set region_cells {
@@ -141,6 +141,12 @@ set sram_strap_offset 4.0
 # Pin edge straps
 set pin_edge_strap_pitch 20.0
 set pin_edge_depth 60.0
+
+# Uniform grid
+# The grid of the first layouts, without the pin edge straps and with the
+# TopMetal2 straps as the grid generator leaves them, is built only for the
+# IR map that the final grid is judged against.
+set uniform_grid [setting_from_env UNIFORM_GRID 0]
 
 # Scan
 set scan_twins {

@@ -37,6 +37,65 @@ def colour(fraction):
     return stops[-1][1]
 
 
+# 5 x 7 glyphs of the scale's labels, a row of five bits each
+GLYPHS = {
+    "0": ["01110", "10001", "10011", "10101", "11001", "10001", "01110"],
+    "1": ["00100", "01100", "00100", "00100", "00100", "00100", "01110"],
+    "2": ["01110", "10001", "00001", "00010", "00100", "01000", "11111"],
+    "3": ["11110", "00001", "00001", "01110", "00001", "00001", "11110"],
+    "4": ["00010", "00110", "01010", "10010", "11111", "00010", "00010"],
+    "5": ["11111", "10000", "11110", "00001", "00001", "10001", "01110"],
+    "6": ["00110", "01000", "10000", "11110", "10001", "10001", "01110"],
+    "7": ["11111", "00001", "00010", "00100", "01000", "01000", "01000"],
+    "8": ["01110", "10001", "10001", "01110", "10001", "10001", "01110"],
+    "9": ["01110", "10001", "10001", "01111", "00001", "00010", "01100"],
+    ".": ["00000", "00000", "00000", "00000", "00000", "01100", "01100"],
+    "%": ["11000", "11001", "00010", "00100", "01000", "10011", "00011"],
+    "m": ["00000", "00000", "11010", "10101", "10101", "10101", "10101"],
+    "V": ["10001", "10001", "10001", "10001", "10001", "01010", "00100"],
+    " ": ["00000"] * 7,
+}
+
+
+def draw_text(pixels, x, y, text, size, ink=(230, 230, 230)):
+    for glyph in text:
+        rows = GLYPHS[glyph]
+        for row, bits in enumerate(rows):
+            for column, bit in enumerate(bits):
+                if bit == "1":
+                    for dy in range(size):
+                        for dx in range(size):
+                            pixels[y + row * size + dy][x + column * size + dx] = ink
+        x += 6 * size
+
+
+def add_scale(pixels, scale_mv, supply):
+    """Append a colour bar with labels in mV and in % of the supply."""
+    height = len(pixels)
+    size = max(1, height // 250)
+    bar = 12 * size
+    label_width = 6 * size * len("00.0 mV 0.00%") + 4 * size
+    margin = 7 * size
+    background = (40, 40, 40)
+    for line in pixels:
+        line.extend([background] * (2 * size + bar + 3 * size + label_width))
+    left = len(pixels[0]) - (bar + 3 * size + label_width)
+    top, bottom = margin, height - margin
+    for y in range(top, bottom):
+        fraction = (bottom - 1 - y) / max(1, bottom - 1 - top)
+        for x in range(left, left + bar):
+            pixels[y][x] = colour(fraction)
+    for step in range(5):
+        fraction = step / 4
+        y = bottom - 1 - round(fraction * (bottom - 1 - top))
+        for x in range(left + bar, left + bar + 2 * size):
+            pixels[y][x] = (230, 230, 230)
+        millivolts = fraction * scale_mv
+        label = f"{millivolts:4.1f} mV {100 * millivolts / 1000 / supply:.2f}%".lstrip()
+        text_y = min(max(y - 3 * size, 0), height - 7 * size)
+        draw_text(pixels, left + bar + 3 * size, text_y, label, size)
+
+
 def write_png(path, width, height, pixels):
     raw = b"".join(b"\x00" + bytes(v for p in row for v in p) for row in pixels)
 
@@ -86,8 +145,9 @@ def main():
     for row in reversed(range(rows)):
         line = [(40, 40, 40) if value is None else colour(value / scale) for value in worst[row]]
         line = [pixel for pixel in line for _ in range(args.zoom)]
-        pixels.extend([line] * args.zoom)
-    write_png(args.image, columns * args.zoom, rows * args.zoom, pixels)
+        pixels.extend([list(line) for _ in range(args.zoom)])
+    add_scale(pixels, args.scale_mv, args.supply)
+    write_png(args.image, len(pixels[0]), len(pixels), pixels)
 
     top = max(points, key=lambda p: drop(p[2]))
     mean = sum(drop(p[2]) for p in points) / len(points)
