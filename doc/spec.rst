@@ -164,6 +164,99 @@ corners. The functional budgets do not apply in ``shift``, because the ring's
 and the alarms. Every input is driven by ``sg13g2_buf_4`` and every output
 drives 5 pF.
 
+Clock tree budget
+~~~~~~~~~~~~~~~~~
+
+Each clock is one tree from its input pad. ``clk_core`` passes a root buffer
+at the centre of the middle band, and beside it each side's ``clk_core`` and
+``clk_afe`` subtree starts at its clock gate (see `Idle power and clock
+gating`_). The rest of ``clk_core`` and ``clk_afe`` is ungated, and
+``clk_ring`` has no gate. The budget holds on the routed layout at the slow
+corner with maximum RC and at the typical corner with nominal RC, extracted
+as the sign-off extracts. A sink's insertion delay is the late arrival of its
+active edge from the clock pin, with the derates of the constraints.
+Registers are timed on the rising edge and include the SRAM clock pins, and
+the lockup latches are counted apart on the falling edge that opens them.
+``scripts/clock_skew.sh`` measures both corners and holds them to this table.
+
+.. list-table:: Clock tree budget
+   :header-rows: 1
+
+   * - limit
+     - ``clk_core``
+     - ``clk_afe``
+     - ``clk_ring``
+   * - register skew, within each subtree and across the clock
+     - 0.15 ns
+     - 0.15 ns
+     - 0.15 ns
+   * - spread between the mean insertion delays of the subtrees
+     - 0.05 ns
+     - 0.05 ns
+     - one tree
+   * - insertion delay of the latest register, slow and typical corner
+     - 2.5 and 1.6 ns
+     - 2.0 and 1.3 ns
+     - 2.0 and 1.3 ns
+   * - lockup latch falling-edge latency, slow and typical corner
+     - 3.2 and 2.1 ns
+     - 3.2 and 2.1 ns
+     - no latch
+   * - SRAM clock pin against the mean of its port's DOUT capture registers
+     - 0.10 ns
+     -
+     -
+
+The register skew is the 0.15 ns that the tree is built to. Within that, the
+tree's own skew is counted by every timing run after the tree, which
+propagates the clocks, and the budget keeps the routed tree from drifting
+past what it was built for. The subtree means must lie within the 0.05 ns
+hold uncertainty of each other, because that offset falls on every path
+between the ungated settings and ring-side registers and a side, and counts
+against hold at the fast corner. The insertion delay of the latest register
+may grow by about 15% over the measured figure before the port budgets,
+which are given at the clock pin, lose their margin.
+
+The lockup latches open on the falling edge, which leaves the clock pad
+about 0.6 ns later than the rising edge at the slow corner, because the
+input pad's falling delay is longer. Their falling-edge latency therefore
+lies about 0.6 ns above their rising-edge latency, which matches the
+registers next to them. A skew figure that sets the latches' falling edge
+beside the registers' rising edge reads about 0.6 ns on ``clk_core``, which
+is not the skew of the tree. The latches matter only in ``shift``, where a
+latch must open within half the 40 ns period, less the 1.2 ns setup
+uncertainty. The budget keeps them about 15% above their measured latency,
+so that a change at the pad or in the tree shows long before that.
+
+Each SRAM clock pin must stay within 0.10 ns of the mean clock arrival of the
+registers that capture its port's DOUT, because the read leaves only about
+1.28 ns for the DOUT wire and the skew (see `SRAM timing`_).
+
+.. list-table:: Clock tree on the layout of the seventh whole sign-off run (``make clock-skew``)
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - typical
+   * - ``clk_core`` register skew, side A, side B, ungated, whole clock
+     - 0.078, 0.098, 0.090, 0.113 ns
+     - 0.073, 0.055, 0.048, 0.089 ns
+   * - ``clk_core`` subtree means apart
+     - 0.031 ns
+     - 0.014 ns
+   * - ``clk_afe`` and ``clk_ring`` register skew
+     - 0.061 and 0.026 ns
+     - 0.050 and 0.023 ns
+   * - latest register, ``clk_core``, ``clk_afe``, ``clk_ring``
+     - 2.164, 1.684, 1.644 ns
+     - 1.387, 1.075, 1.059 ns
+   * - lockup latches, falling edge, latest
+     - 2.716 ns
+     - 1.732 ns
+   * - SRAM clock pin against its capture registers, largest
+     - 0.053 ns
+     - 0.039 ns
+
 Datapath arithmetic
 -------------------
 

@@ -1,0 +1,320 @@
+# Clock skew and insertion delay
+
+source [file join [file dirname [info script]] .. flow common.tcl]
+
+proc skew_fail {text} {
+    puts "clock_skew: FAIL $text"
+    exit 1
+}
+
+set corner [setting_from_env SKEW_CORNER slow]
+set def_file [setting_from_env SKEW_DEF $results_dir/final.def]
+set work_dir [setting_from_env SKEW_DIR build/checks/clock_skew]
+set fault [setting_from_env SKEW_FAULT 0]
+set_thread_count [setting_from_env THREADS 4]
+
+# Budget
+# Register skew holds within each subtree and across the clock, at both
+# corners, and includes the SRAM clock pins. The lockup latches count apart,
+# on the falling edge that opens them.
+set clock_budget {
+    clk_core {skew 0.15 spread 0.05 insertion {slow 2.5 typ 1.6}}
+    clk_afe  {skew 0.15 spread 0.05 insertion {slow 2.0 typ 1.3}}
+    clk_ring {skew 0.15 spread 0.05 insertion {slow 2.0 typ 1.3}}
+}
+set lockup_budget {slow 3.2 typ 2.1}
+set sram_budget 0.10
+
+set subtrees {
+    core_a {clock clk_core name "side A gated core"}
+    core_b {clock clk_core name "side B gated core"}
+    core   {clock clk_core name "ungated core"}
+    afe_a  {clock clk_afe  name "side A gated AFE"}
+    afe_b  {clock clk_afe  name "side B gated AFE"}
+    afe    {clock clk_afe  name "ungated AFE"}
+    ring   {clock clk_ring name "ring"}
+}
+
+set clock_gates {
+    u_core.u_gate_core_a.u_cell core_a
+    u_core.u_gate_core_b.u_cell core_b
+    u_core.u_gate_afe_a.u_cell  afe_a
+    u_core.u_gate_afe_b.u_cell  afe_b
+}
+set ungated {clk_core core clk_afe afe clk_ring ring}
+
+# Choose the corner's views
+set corner_libs {
+    slow {}
+    typ  {slow_1p08V_3p0V_125C typ_1p2V_3p3V_25C slow_1p08V_125C typ_1p20V_25C}
+}
+# The kit gives one extraction rule set, so the slow corner takes its
+# capacitance 12% higher (maximum RC), as the layout's repair stage and views
+# do.
+set corner_scales {slow 1.12 typ 1.0}
+if {![dict exists $corner_libs $corner]} {
+    skew_fail "no corner $corner"
+}
+set libs [lmap lib $slow_libs {string map [dict get $corner_libs $corner] $lib}]
+set rules_file $platform_dir/rcx_patterns.rules
+set sdc_file [file join [file dirname [info script]] .. constraints tynset_func.sdc]
+foreach file [concat $tech_lef $cell_lefs $libs [list $rules_file $def_file $sdc_file]] {
+    if {![file exists $file]} {
+        skew_fail "$file is missing"
+    }
+}
+puts "clock_skew: $corner corner, layout $def_file, rules [file tail $rules_file], capacitance scaled by [dict get $corner_scales $corner]"
+
+# Read the kit and the layout
+read_lef $tech_lef
+foreach lef $cell_lefs {
+    read_lef $lef
+}
+foreach lib $libs {
+    read_liberty $lib
+}
+read_def $def_file
+set block [ord::get_db_block]
+
+# Walk each clock from its pad
+# A clock gate starts the subtree that it names, and an inverter turns the
+# active edge. Every other load must be a known sink, so that no register
+# drops out of the count unseen.
+set sinks {}
+set tree_buffers {}
+set gates_seen {}
+set unknown {}
+foreach {clock subtree} $ungated {
+    set pad [$block findInst u_pad_$clock]
+    if {$pad eq "NULL"} {
+        skew_fail "pad u_pad_$clock is missing"
+    }
+    set queue [list [list [[$pad findITerm p2c] getNet] $subtree 0 u_pad_$clock]]
+    set visited {}
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue entry]
+        lassign $entry net subtree inverted driver
+        if {$net eq "NULL" || [dict exists $visited [$net getId]]} continue
+        dict set visited [$net getId] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set name [$inst getName]
+            set master [[$inst getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            if {[$inst findITerm GCLK] ne "NULL" && $pin eq "CLK"} {
+                if {![dict exists $clock_gates $name]} {
+                    lappend unknown "clock gate $name"
+                    continue
+                }
+                dict set gates_seen $name $clock
+                lappend queue [list [[$inst findITerm GCLK] getNet] [dict get $clock_gates $name] $inverted $name]
+            } elseif {[regexp {^sg13g2_(buf|dlygate|inv)} $master]} {
+                dict lappend tree_buffers $subtree $name
+                set next [expr {[string match sg13g2_inv* $master] ? !$inverted : $inverted}]
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal]} {
+                        lappend queue [list [$output getNet] $subtree $next $name]
+                    }
+                }
+            } elseif {[[$inst getMaster] isBlock] && $pin in {A_CLK B_CLK}} {
+                lappend sinks [list $name/$pin sram $clock $subtree [expr {$inverted ? "fall" : "rise"}] $driver]
+            } elseif {$pin eq "CLK"} {
+                lappend sinks [list $name/$pin register $clock $subtree [expr {$inverted ? "fall" : "rise"}] $driver]
+            } elseif {$pin eq "GATE_N"} {
+                lappend sinks [list $name/$pin lockup $clock $subtree [expr {$inverted ? "rise" : "fall"}] $driver]
+            } else {
+                lappend unknown "$name/$pin ($master)"
+            }
+        }
+    }
+}
+if {[llength $unknown] > 0} {
+    skew_fail "[llength $unknown] clock loads of no known kind, first [lrange $unknown 0 4]"
+}
+foreach {gate subtree} $clock_gates {
+    set clock [dict get $subtrees $subtree clock]
+    if {![dict exists $gates_seen $gate]} {
+        skew_fail "clock gate $gate is not reached from any clock pad"
+    }
+    if {[dict get $gates_seen $gate] ne $clock} {
+        skew_fail "clock gate $gate is reached from [dict get $gates_seen $gate], not $clock"
+    }
+}
+foreach subtree [dict keys $subtrees] {
+    set count 0
+    foreach sink $sinks {
+        if {[lindex $sink 3] eq $subtree} {
+            incr count
+        }
+    }
+    if {$count == 0} {
+        skew_fail "subtree $subtree reaches no sink"
+    }
+}
+puts "clock_skew: [llength $sinks] clock sinks behind [llength [concat {*}[dict values $tree_buffers]]] tree buffers"
+
+# Extract the parasitics
+file mkdir $work_dir
+extract_parasitics -ext_model_file $rules_file
+write_spef $work_dir/tynset_chip_${corner}_nominal.spef
+scale_spef $work_dir/tynset_chip_${corner}_nominal.spef [dict get $corner_scales $corner] $work_dir/tynset_chip_$corner.spef
+read_spef $work_dir/tynset_chip_$corner.spef
+
+# Read the functional constraints
+set ::clock_tree_built 1
+utl::teeStringBegin
+read_sdc $sdc_file
+set text [utl::teeStringEnd]
+if {[regexp -line {^.*not found.*$} $text line]} {
+    skew_fail "$sdc_file names an object the layout lacks: $line"
+}
+set_propagated_clock [all_clocks]
+
+# Log the timer's own skew
+# It counts the clock gates' own clock pins too, so its figures are not the
+# tree's skew. The report also builds the timing graph, which the queries
+# below need.
+report_clock_skew
+
+# Plant the fault
+# The leaf buffer of side A's core subtree that drives the most registers
+# gets 0.3 ns more delay on both edges.
+if {$fault} {
+    set leaf_sinks {}
+    foreach sink $sinks {
+        lassign $sink pin kind clock subtree edge driver
+        if {$subtree eq "core_a" && $kind eq "register" && $driver in [dict get $tree_buffers core_a]} {
+            dict incr leaf_sinks $driver
+        }
+    }
+    set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing [lsort -stride 2 $leaf_sinks]] 0]
+    set edge [get_timing_edges -from $leaf/A -to $leaf/X]
+    foreach transition {rise fall} {
+        set_assigned_delay -cell -$transition -from $leaf/A -to $leaf/X [expr {[get_property $edge delay_max_$transition] + 0.3}]
+    }
+    puts "clock_skew: fault planted, leaf buffer $leaf before [dict get $leaf_sinks $leaf] registers is 0.3 ns slower"
+}
+
+# Measure each sink
+# The latency of a sink is its late arrival less the time of its clock edge.
+proc latency {name edge} {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+        skew_fail "the timer finds [llength $pin] pins named $name"
+    }
+    set clock [get_property $pin clocks]
+    if {[llength $clock] != 1} {
+        skew_fail "$name sees [llength $clock] clocks"
+    }
+    set edge_time [sta::time_sta_ui [lindex [$clock waveform] [expr {$edge eq "rise" ? 0 : 1}]]]
+    set arrival [get_property $pin arrival_max_$edge]
+    if {$arrival eq "" || abs($arrival) > 1e6} {
+        skew_fail "$name has no $edge arrival"
+    }
+    expr {$arrival - $edge_time}
+}
+
+set latencies {}
+foreach sink $sinks {
+    lassign $sink pin kind clock subtree edge
+    dict set latencies $pin [latency $pin $edge]
+}
+
+# Compare with the budget
+proc spread {values} {
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    list $low [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] $high [expr {$high - $low}]
+}
+
+set checked 0
+set missed 0
+proc judge {value limit text} {
+    incr ::checked
+    if {$value > $limit} {
+        incr ::missed
+        puts [format "clock_skew: %s MISS %s %.3f ns, at most %.3f ns" $::corner $text $value $limit]
+    }
+}
+
+proc register_latencies {clock subtree} {
+    set found {}
+    foreach sink $::sinks {
+        lassign $sink pin kind sink_clock sink_subtree
+        if {$kind ne "lockup" && $sink_clock eq $clock && ($subtree eq "" || $sink_subtree eq $subtree)} {
+            lappend found [dict get $::latencies $pin]
+        }
+    }
+    return $found
+}
+
+# Check each subtree and each clock
+foreach {clock limits} $clock_budget {
+    set insertion_limit [dict get $limits insertion $corner]
+    set means {}
+    set skew_limit [dict get $limits skew]
+    foreach {subtree about} $subtrees {
+        if {[dict get $about clock] ne $clock} continue
+        set name [dict get $about name]
+        set values [register_latencies $clock $subtree]
+        lassign [spread $values] low mean high skew
+        lappend means $mean
+        puts [format "clock_skew: %s %-8s %-18s %5d registers  insertion %.3f %.3f %.3f ns (at most %.1f)  skew %.3f ns (at most %.2f)" \
+            $corner $clock $name [llength $values] $low $mean $high $insertion_limit $skew $skew_limit]
+        judge $skew $skew_limit "$clock $name skew"
+        judge $high $insertion_limit "$clock $name insertion delay"
+    }
+    set values [register_latencies $clock ""]
+    lassign [spread $values] low mean high skew
+    lassign [spread $means] - - - mean_spread
+    puts [format "clock_skew: %s %-8s %-18s %5d registers  insertion %.3f %.3f %.3f ns  skew %.3f ns (at most %.2f)  subtree means %.3f ns apart (at most %.2f)" \
+        $corner $clock "whole clock" [llength $values] $low $mean $high $skew $skew_limit $mean_spread [dict get $limits spread]]
+    judge $skew $skew_limit "$clock skew"
+    judge $mean_spread [dict get $limits spread] "$clock spread of subtree means"
+}
+
+# Check the lockup latches
+# They close on the rising edge with their neighbours, so the rising
+# latency is shown beside the falling one for comparison.
+set lockup_limit [dict get $lockup_budget $corner]
+foreach sink $sinks {
+    lassign $sink pin kind clock subtree
+    if {$kind ne "lockup"} continue
+    set fall [dict get $latencies $pin]
+    puts [format "clock_skew: %s %-8s lockup %-28s %-18s falling %.3f ns (at most %.1f), rising %.3f ns" \
+        $corner $clock $pin [dict get $subtrees $subtree name] $fall $lockup_limit [latency $pin rise]]
+    judge $fall $lockup_limit "lockup latch $pin falling-edge latency"
+}
+
+# Check each SRAM clock pin against its capture registers
+foreach sink $sinks {
+    lassign $sink pin kind clock subtree
+    if {$kind ne "sram"} continue
+    lassign [split $pin /] name clock_pin
+    set port [string index $clock_pin 0]
+    set capture {}
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![string match ${port}_DOUT* [[$iterm getMTerm] getName]]} continue
+        foreach load [$net getITerms] {
+            set register [$load getInst]
+            if {[$load isInputSignal] && [$register findITerm CLK] ne "NULL"} {
+                lappend capture [latency [$register getName]/CLK rise]
+            }
+        }
+    }
+    if {[llength $capture] == 0} {
+        skew_fail "$pin has no capture registers on ${port}_DOUT"
+    }
+    lassign [spread $capture] - mean
+    set own [dict get $latencies $pin]
+    puts [format "clock_skew: %s %-8s SRAM %-40s %.3f ns, its %3d capture registers %.3f ns on average (apart at most %.2f)" \
+        $corner $clock $pin $own [llength $capture] $mean $sram_budget]
+    judge [expr {abs($own - $mean)}] $sram_budget "$pin against its capture registers"
+}
+
+puts "clock_skew: $corner corner, $missed of $checked limits missed"
+if {$missed > 0} {
+    exit 1
+}
