@@ -79,3 +79,23 @@ handoff-fails:
 	  cat $(BUILD)/handoff_fault.log; echo "handoff-fails: a missing view passed"; exit 1; fi
 	@grep "FAIL" $(BUILD)/handoff_fault.log
 	@echo "handoff-fails: the package refused a missing view, as it must"
+
+# IR maps of the power-virus run at one scale, full scale at the 1.6% limit
+# of the typical 1.2 V: the uniform grid of the first layouts before, the
+# final grid after, and the drop and track use along each SRAM pin edge
+IR_MAP_DIR := $(BUILD)/ir_maps
+UNIFORM_DIR := $(BUILD)/tynset_uniform
+
+.PHONY: ir-maps
+ir-maps: $(FINAL_DEF)
+	UNIFORM_GRID=1 $(MAKE) $(UNIFORM_DIR)/final.def LAYOUT_DIR=$(UNIFORM_DIR)
+	signoff run $(SIGNOFF_CONFIG) --only power,ir -D layout=$(notdir $(UNIFORM_DIR)) --out $(IR_MAP_DIR)/before
+	signoff run $(SIGNOFF_CONFIG) --only power,ir --out $(IR_MAP_DIR)/after
+	@for stage in before after; do \
+	  $(PYTHON) scripts/ir_map.py $(IR_MAP_DIR)/$$stage/ir/VDD.voltage.csv $(IR_MAP_DIR)/ir_$${stage}_vdd.png --supply 1.2 --scale-mv 19.2 && \
+	  $(PYTHON) scripts/ir_map.py $(IR_MAP_DIR)/$$stage/ir/VSS.voltage.csv $(IR_MAP_DIR)/ir_$${stage}_vss.png --supply 1.2 --scale-mv 19.2 --ground \
+	  || exit 1; done
+	$(PYTHON) scripts/ir_strips.py $(FINAL_DEF) before=$(IR_MAP_DIR)/before/ir/VDD.voltage.csv \
+	  after=$(IR_MAP_DIR)/after/ir/VDD.voltage.csv --usage $(FINAL_DEF)
+	$(PYTHON) scripts/ir_strips.py $(FINAL_DEF) before=$(IR_MAP_DIR)/before/ir/VSS.voltage.csv \
+	  after=$(IR_MAP_DIR)/after/ir/VSS.voltage.csv --ground

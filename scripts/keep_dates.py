@@ -6,7 +6,7 @@ every stage whose results came back with the build folder. This keeps, in the
 build folder, the content hash and date of each committed file. A file whose
 content is unchanged gets its recorded date back; a changed file keeps its
 new date and is recorded with it. A file seen for the first time is dated by
-its last commit when it is unmodified.
+its last commit when it is unmodified and its own date is later.
 """
 
 import hashlib
@@ -78,7 +78,7 @@ def main():
         if entry is None:
             if first_dates is None:
                 first_dates, modified = commit_dates(), modified_files()
-            if name not in modified and first_dates.get(name):
+            if name not in modified and first_dates.get(name) and first_dates[name] < mtime:
                 mtime = first_dates[name]
                 os.utime(name, (mtime, mtime))
         record[name] = {"sha256": digest, "mtime": mtime}
