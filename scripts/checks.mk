@@ -8,16 +8,20 @@ CHECK_LIBS = STDCELL_LIB_SLOW=$(STDCELL_LIB_SLOW) PAD_LIB_SLOW=$(PAD_LIB_SLOW) T
 
 SCAN_SHIFT = SCAN_NETLIST=$(CHECK_NETLIST) SCAN_CHAINS=$(LAYOUT_DIR)/scan_chains.txt $(CHECK_LIBS) scripts/scan_shift.sh
 GATE_BIST = GATE_BIST_NETLIST=$(CHECK_NETLIST) $(CHECK_LIBS) scripts/gate_bist.sh
+IDLE_CLOCKS = IDLE_CLOCKS_NETLIST=$(CHECK_NETLIST) $(CHECK_LIBS) scripts/idle_clocks.sh
 FOUR_STATE = FOUR_STATE_SIM="$(FOUR_STATE_SIM)" scripts/four_state.sh
 IDLE_POWER = LAYOUT_DIR=$(LAYOUT_DIR) OPENROAD=$(OPENROAD) $(CHECK_LIBS) scripts/idle_power.sh
 UTILIZATION = python3 scripts/utilization.py $(CHECK_DEF) $(foreach lef,$(LEFS),--lef $(lef))
+CLOCK_SKEW = OPENROAD=$(OPENROAD) THREADS=$(THREADS) LAYOUT_DIR=$(LAYOUT_DIR) scripts/clock_skew.sh --def $(FINAL_DEF)
 
 .PHONY: checks checks-fail scan-shift scan-shift-fails four-state four-state-fails \
-        idle-power idle-power-fails utilization utilization-fails gate-bist gate-bist-fails
+        idle-power idle-power-fails utilization utilization-fails gate-bist gate-bist-fails \
+        bist-faults bist-faults-fails idle-clocks idle-clocks-fails clock-skew clock-skew-fails
 
-checks: scan-shift four-state idle-power utilization gate-bist
+checks: scan-shift four-state idle-power utilization gate-bist bist-faults idle-clocks clock-skew
 
-checks-fail: scan-shift-fails four-state-fails idle-power-fails utilization-fails gate-bist-fails
+checks-fail: scan-shift-fails four-state-fails idle-power-fails utilization-fails gate-bist-fails \
+             bist-faults-fails idle-clocks-fails clock-skew-fails
 
 scan-shift:
 	@$(SCAN_SHIFT) --dir $(CHECK_DIR)/scan
@@ -33,6 +37,17 @@ utilization:
 
 gate-bist:
 	@$(GATE_BIST) --dir $(CHECK_DIR)/gate_bist
+
+bist-faults:
+	@$(GATE_BIST) --rtl --faults --dir $(CHECK_DIR)/bist_faults_rtl
+	@$(GATE_BIST) --faults --dir $(CHECK_DIR)/bist_faults
+
+idle-clocks:
+	@$(IDLE_CLOCKS) --rtl --dir $(CHECK_DIR)/idle_clocks_rtl
+	@$(IDLE_CLOCKS) --dir $(CHECK_DIR)/idle_clocks
+
+clock-skew:
+	@$(CLOCK_SKEW) --dir $(CHECK_DIR)/clock_skew
 
 # Each check must fail on its own planted fault, and on its verdict rather
 # than for want of an input: $(1) is the check, $(2) its command and $(3)
@@ -60,3 +75,14 @@ utilization-fails:
 
 gate-bist-fails:
 	$(call must_fail,gate-bist,$(GATE_BIST) --dir $(CHECK_DIR)/gate_bist_fault,^gate_bist: FAIL side A reports a failing SRAM: u_coef0)
+
+bist-faults-fails:
+	$(call must_fail,bist-faults-rtl,$(GATE_BIST) --rtl --faults --dir $(CHECK_DIR)/bist_faults_rtl_fault,^gate_bist: FAIL case 0 side A u_coef0 .* gives fail bits A u_coef1$(comma) expected A u_coef0 alone)
+	$(call must_fail,bist-faults,$(GATE_BIST) --faults --dir $(CHECK_DIR)/bist_faults_fault,^gate_bist: FAIL case 0 side A u_coef0 .* gives fail bits A u_coef1$(comma) expected A u_coef0 alone)
+
+idle-clocks-fails:
+	$(call must_fail,idle-clocks-rtl,$(IDLE_CLOCKS) --rtl --dir $(CHECK_DIR)/idle_clocks_rtl_fault,^idle_clocks: FAIL side A inactive in window 0$(comma) gated core clock gives [1-9])
+	$(call must_fail,idle-clocks,$(IDLE_CLOCKS) --dir $(CHECK_DIR)/idle_clocks_fault,^idle_clocks: FAIL side A inactive in window 0$(comma) gated core clock gives [1-9])
+
+clock-skew-fails:
+	$(call must_fail,clock-skew,$(CLOCK_SKEW) --dir $(CHECK_DIR)/clock_skew_fault,^clock_skew: FAIL .*side A gated core skew)

@@ -15,16 +15,19 @@ module gate_bist_tb;
   localparam int MARCH_CYCLES = 2 * 10 * 256;
   localparam int BIST_POLLS = 40;
   localparam int READY_POLLS = 4;
-  localparam realtime TIME_LIMIT = 1.0e6;
+
+  // The held read bits, their forces and FAULT_CASES come from the script.
+  `include "sram_faults.svh"
 
   realtime core_period = 7.272;
   realtime afe_period = 60.38;
   realtime ring_period = 100.0;
+  realtime time_limit;
 
   logic clk_core = 1'b0;
   logic clk_afe = 1'b0;
   logic clk_ring = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   logic ring_sync = 1'b0;
   logic ring_din = 1'b0;
   wire ring_dout;
@@ -34,6 +37,8 @@ module gate_bist_tb;
   logic [15:0] last_status;
   realtime frame_position7;
   realtime frame_end;
+  bit fault_runs;
+  int runs = 0;
   int failures = 0;
 
   tynset_chip dut (
@@ -79,8 +84,11 @@ module gate_bist_tb;
     forever #(ring_period / 2.0) clk_ring = ~clk_ring;
   end
 
+  // Allow 60 us for each BIST run and its polls
   initial begin
-    #(TIME_LIMIT);
+    fault_runs = $test$plusargs("sram_faults");
+    time_limit = fault_runs ? (4 + FAULT_CASES) * 60.0e3 + 10.0e3 : 1.0e6;
+    #(time_limit);
     $display("gate_bist: FAIL watchdog, the bench was still running at %0.1f ns", $realtime);
     $finish;
   end
@@ -111,12 +119,27 @@ module gate_bist_tb;
     return (side == 0) ? "A" : "B";
   endfunction
 
-  // Run the BIST of one side and judge it
-  task automatic run_side(int side);
+  // Name the SRAMs of a fail field
+  function automatic string fail_names(logic [5:0] fail);
+    string names;
+    names = "";
+    for (int index = 0; index < 6; index++) begin
+      if (fail[index]) begin
+        if (names != "") names = {names, " "};
+        names = {names, side_name(index / 3), " ", sram_names[index % 3]};
+      end
+    end
+    if (names == "") names = "none";
+    return names;
+  endfunction
+
+  // Run the BIST of one side
+  // Problem is left empty when done comes for all three SRAMs no sooner than
+  // March C- can end, nothing outside the side's bits changes and READY
+  // returns after the clear. The fail bits are for the caller to judge.
+  task automatic run_bist(int side, output logic [15:0] status, output string problem);
     logic [31:0] response;
-    logic [15:0] status;
     logic [2:0] done;
-    logic [2:0] fail;
     logic [15:0] own_bits;
     realtime started;
     realtime not_done_after;
@@ -125,7 +148,6 @@ module gate_bist_tb;
     realtime issued_end;
     realtime sampled_from;
     realtime sampled_to;
-    string problem;
     bit seen;
     bit ready;
     int polls;
@@ -140,6 +162,8 @@ module gate_bist_tb;
     // A response carries the value sampled during the previous frame, so
     // done came after position 7 of the last frame that read it low and
     // before the end of the frame that read it high.
+    status = 16'h0000;
+    problem = "";
     seen = 1'b0;
     polls = 0;
     issued_position7 = frame_position7;
@@ -158,21 +182,17 @@ module gate_bist_tb;
       end
     end
     if (!seen) begin
-      $display("gate_bist: FAIL side %s never reports done within %0d polls (%0.1f us)",
-               side_name(side), polls, ($realtime - started) / 1000.0);
-      failures++;
+      problem = $sformatf("never reports done within %0d polls (%0.1f us)", polls, ($realtime - started) / 1000.0);
       return;
     end
     done_before = sampled_to;
     done = status[3 * side +: 3];
-    fail = status[8 + 3 * side +: 3];
     $display("gate_bist: %0.1f ns side %s BIST_STATUS 0x%04h, done between %0d and %0d core cycles after the start",
              $realtime, side_name(side), status, int'((not_done_after - started) / core_period),
              int'((done_before - started) / core_period));
 
-    // judge the status
+    // judge the run
     own_bits = (16'h0007 << (3 * side)) | (16'h0700 << (3 * side));
-    problem = "";
     if (done != 3'b111) begin
       problem = $sformatf("sets done for only some SRAMs (done %03b)", done);
     end else if (done_before < started + MARCH_CYCLES * core_period) begin
@@ -180,11 +200,6 @@ module gate_bist_tb;
                           (done_before - started) / core_period, MARCH_CYCLES);
     end else if ((status & ~own_bits) != (last_status & ~own_bits)) begin
       problem = $sformatf("changed bits outside its own, BIST_STATUS 0x%04h from 0x%04h", status, last_status);
-    end else if (fail != 3'b000) begin
-      problem = "reports a failing SRAM:";
-      for (int sram = 0; sram < 3; sram++) begin
-        if (fail[sram]) problem = {problem, " ", sram_names[sram]};
-      end
     end
     last_status = status;
 
@@ -195,6 +210,23 @@ module gate_bist_tb;
       if (answers(response, 7'(side * 16) | REG_STATUS)) ready = response[8 + STATUS_READY];
     end
     if (problem == "" && !ready) problem = $sformatf("is not READY within %0d frames after its run", READY_POLLS);
+  endtask
+
+  // Run the BIST of one side with every SRAM sound
+  task automatic run_side(int side);
+    logic [15:0] status;
+    logic [2:0] fail;
+    string problem;
+
+    runs++;
+    run_bist(side, status, problem);
+    fail = status[8 + 3 * side +: 3];
+    if (problem == "" && fail != 3'b000) begin
+      problem = "reports a failing SRAM:";
+      for (int sram = 0; sram < 3; sram++) begin
+        if (fail[sram]) problem = {problem, " ", sram_names[sram]};
+      end
+    end
 
     if (problem == "") begin
       $display("gate_bist: PASS side %s, March C- passes on u_coef0, u_coef1 and u_hist through both ports, READY after the clear",
@@ -205,14 +237,53 @@ module gate_bist_tb;
     end
   endtask
 
+  // Run the BIST of one side with one read bit held
+  task automatic run_fault(int index);
+    logic [15:0] status;
+    logic [5:0] fail;
+    logic [5:0] expected;
+    string name;
+    string problem;
+
+    runs++;
+    name = $sformatf("case %0d side %s %s port %s bit %0d held at %0d", index, side_name(fault_side[index]),
+                     sram_names[fault_sram[index]], fault_port[index] ? "B" : "A", fault_bit[index],
+                     fault_value[index]);
+    hold_bit(index, 1'b1);
+    run_bist(fault_side[index], status, problem);
+    hold_bit(index, 1'b0);
+
+    // only the held SRAM may fail
+    fail = {status[13:11], status[10:8]};
+    expected = 6'(1 << (3 * fault_side[index] + fault_sram[index]));
+    if (problem == "" && fail != expected) begin
+      problem = $sformatf("gives fail bits %s, expected %s alone", fail_names(fail), fail_names(expected));
+    end
+
+    if (problem == "") begin
+      $display("gate_bist: PASS %s, only its fail bit is set (BIST_STATUS 0x%04h)", name, status);
+    end else begin
+      $display("gate_bist: FAIL %s: side %s %s (BIST_STATUS 0x%04h)", name, side_name(fault_side[index]), problem,
+               status);
+      failures++;
+    end
+  endtask
+
   initial begin
     logic [31:0] response;
 
     // reset
+    // The RTL's assertions are off until rst_n rises, because registers
+    // whose reset input starts low take it only at their first clock edge.
+    $assertoff(0, dut);
+    #0.1;
+    rst_n = 1'b0;
     $display("gate_bist: clocks at %0.3f, %0.2f and %0.1f ns, rst_n low", core_period, afe_period, ring_period);
+    $display("gate_bist: plan %0d BIST runs", fault_runs ? 4 + FAULT_CASES : 2);
     #(500.0);
     rst_n = 1'b1;
     repeat (4) @(posedge clk_ring);
+    $asserton(0, dut);
 
     // check the ring and the reset status
     ring_frame(1'b0, ADDR_CHIP_ID, 16'd0, response);
@@ -233,7 +304,18 @@ module gate_bist_tb;
     run_side(0);
     run_side(1);
 
-    $display("gate_bist: bench done at %0.1f ns, %0d of 2 sides failed", $realtime, failures);
+    // each held bit, with a clean run of the side after its cases so that
+    // the other side's cases start from its clear fail bits
+    if (fault_runs) begin
+      for (int side = 0; side < 2; side++) begin
+        for (int index = 0; index < FAULT_CASES; index++) begin
+          if (fault_side[index] == side) run_fault(index);
+        end
+        run_side(side);
+      end
+    end
+
+    $display("gate_bist: bench done at %0.1f ns, %0d of %0d BIST runs failed", $realtime, failures, runs);
     $finish;
   end
 
