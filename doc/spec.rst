@@ -1189,6 +1189,12 @@ targets below, which the project's own scripts check. A miss stands in
      - no control output unknown
    * - memory BIST on the final netlist
      - March C- passes on both sides in gate simulation
+   * - BIST failure path, on the RTL and the final netlist
+     - a read bit held on any SRAM port sets exactly that SRAM's fail bit
+   * - idle side clocks, on the RTL and the final netlist
+     - no edge of a side's gated core or AFE clock while it is inactive
+   * - clock tree
+     - within `Clock tree budget`_ at the slow and typical corners
    * - floorplan
      - 20 um macro halos, R0 and MX only, pads on the sides given in
        `Pad ring`_, signal routing on Metal1 to Metal5
