@@ -67,14 +67,67 @@ foreach net [$block getNets] {
 
 # Repair
 # Hold keeps 0.12 ns in hand over the constraints' uncertainty, so that
-# every mode keeps 0.10 ns at sign-off. Setup repair and hold buffers keep
-# the setup slack that the routed layout already has.
+# every mode keeps 0.10 ns at sign-off. The resizer's own hold repair strung
+# about 600 buffers on 26 endpoints here, since it read each new buffer's
+# delay short on the extracted nets. Each endpoint below the margin gets one
+# delay cell in front of its pin instead, where setup has room for it.
 set eco_hold_margin 0.12
 set eco_setup_margin 0.9
+set eco_setup_room 1.5
+set hold_cell sg13g2_dlygate4sd1_1
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
-repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+
+proc hold_endpoints {margin} {
+    set found {}
+    foreach {mode sdc} $::eco_modes {
+        foreach path [find_timing_paths -scenes ${mode}_fast -path_delay min -group_path_count 10000 \
+                          -endpoint_path_count 1 -slack_max $margin] {
+            set pin [get_full_name [get_property $path endpoint]]
+            set slack [get_property $path slack]
+            if {![dict exists $found $pin] || $slack < [dict get $found $pin]} {
+                dict set found $pin $slack
+            }
+        }
+    }
+    return $found
+}
+
+proc worst_setup {pin} {
+    set worst 1e9
+    foreach {mode sdc} $::eco_modes {
+        foreach path [find_timing_paths -scenes ${mode}_slow -path_delay max -to [get_pins $pin]] {
+            set worst [expr {min($worst, [get_property $path slack])}]
+        }
+    }
+    return $worst
+}
+
+set hold_cells 0
+set hold_skipped {}
+for {set round 1} {$round <= 3} {incr round} {
+    set endpoints [hold_endpoints $eco_hold_margin]
+    if {[dict size $endpoints] == 0} break
+    set inserted 0
+    dict for {pin slack} $endpoints {
+        if {$pin in $hold_skipped} continue
+        if {[worst_setup $pin] < $eco_setup_room} {
+            lappend hold_skipped $pin
+            continue
+        }
+        incr hold_cells
+        insert_buffer -buffer_cell $hold_cell -load_pins [get_pins $pin] \
+            -buffer_name eco_hold_$hold_cells -net_name eco_hold_net_$hold_cells
+        incr inserted
+    }
+    stage_message [format "hold round %d: %d endpoints under %.2f ns, %d delay cells added" \
+        $round [dict size $endpoints] $eco_hold_margin $inserted]
+    if {$inserted == 0} break
+}
+if {[llength $hold_skipped] > 0} {
+    stage_message "hold: [llength $hold_skipped] endpoints left under the margin for want of setup room: [lrange $hold_skipped 0 9]"
+}
 
 # Legalize only the new and resized cells
 set locked {}
