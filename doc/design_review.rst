@@ -6,8 +6,9 @@ work started, by working concrete cases through it and recomputing its
 budgets. Each row gives a fault shown by a failing case, the fix now in the
 specification or the interface, and the bench run or layout run that covers
 it. Rows R1 to R9 come from the review of the first plan, rows E1 to E5
-from the review of the revised plan, and rows M1 and M2 from the reference
-model's runs. Severity is high where the chip would
+from the review of the revised plan, rows M1 and M2 from the reference
+model's runs, and rows H1 to H9 from the review of the routed layout and its
+tests before hand-off. Severity is high where the chip would
 fail in normal use, medium where a mode, a corner case or the layout would
 fail, and low where only a sign-off check would.
 
@@ -190,3 +191,77 @@ fail, and low where only a sign-off check would.
        reset state, as after a reset (specification, *State after a BIST
        run*, and interface, *Memory clear and BIST*).
      - bench run bist
+   * - H1
+     - Hold was repaired on estimated wires only. On the extracted layout of
+       the sixth whole run, ``shift`` kept +0.049 ns at the fast corner, less
+       than the 50 ps hold uncertainty beyond zero, and ``func`` +0.102 ns.
+     - medium
+     - A repair stage on the routed database (``flow/eco.tcl``) extracts
+       each corner, repairs slew, capacitance, fanout and setup, puts one
+       delay cell in front of each endpoint under 0.12 ns of hold in any
+       mode, and reroutes the changed nets. Hold is +0.120 ns in every mode,
+       and setup +0.926 ns.
+     - ``build/tynset/reports/eco_before.rpt`` and ``eco_after.rpt``, and the
+       sign-off's slack check
+   * - H2
+     - The sign-off read 0.62 ns of clock skew where the tree builder
+       reported 90 ps, and no budget said which was right.
+     - low
+     - The 0.62 ns pairs the lockup latches' falling edge, 0.6 ns later at
+       the clock pad, with the registers' rising edge. The registers spread
+       over 0.113 ns. The specification now budgets skew, subtree spread and
+       insertion delay per clock and subtree (*Clock tree budget*). The tree
+       needed no change.
+     - ``make clock-skew`` at the slow and typical corners
+   * - H3
+     - The TopMetal2 straps ended 58 um inside the core, short of the east
+       and west ring sides, which are TopMetal1. The ring fed the core only
+       from the north and south, and the virus run dropped 9.07 mV.
+     - low
+     - The power grid stage draws the straps on to their ring side, 76 of
+       94 ends, clear of the pads' joins. The drop is 5.95 mV on VDD and
+       5.08 mV on VSS.
+     - the sign-off's ir check, ``runs/power_grid.rst``
+   * - H4
+     - The pin edge straps' via stacks block vertical Metal2 and Metal4 in
+       front of the SRAM pins, for 0.5 mV each.
+     - low
+     - Kept, group by group: side B's strips hold the chip's worst drop, and
+       no strip uses more than 19% of its vertical tracks.
+     - ``make ir-maps``, ``runs/power_grid.rst``
+   * - H5
+     - No test saw a BIST that never compares: with side A's ``op_read``
+       inverted (a sign-off mutant) every run still passed, because the
+       SRAM models hold no fault.
+     - medium
+     - A fault run forces one read bit of each SRAM and port in turn and
+       expects exactly that SRAM's fail bit.
+     - ``make bist-faults`` on the RTL and the final netlist
+   * - H6
+     - No test saw a side's gated clocks run on while the side is inactive:
+       the impulse unit's ``busy`` held high survived every run.
+     - low
+     - An own run counts the edges of each side's gated core and AFE clocks
+       while the side is inactive, which the bench cannot do from the pins.
+     - ``make idle-clocks`` on the RTL and the final netlist
+   * - H7
+     - The qualified crossing of the symbol words assumes that they change
+       only with their toggle, and nothing checked it (mutant 104 survived).
+     - low
+     - An RTL assertion in ``tynset_afe_port`` states the property.
+     - every bench run on the RTL
+   * - H8
+     - Resets were tested at clean release times, and ``rst_n`` only over 8
+       core cycles of one crossing.
+     - medium
+     - The reset run sweeps ``rst_n`` and each side's soft reset, alone and
+       together, at the minimum length over every core cycle of each
+       crossing transfer.
+     - bench run reset
+   * - H9
+     - The corner views carried nominal parasitics at every corner, and an
+       empty placement-region pattern was passed over.
+     - low
+     - The slow and fast views are extracted with maximum and minimum RC,
+       and an empty pattern stops the macro stage.
+     - ``make handoff``, and the macro stage
