@@ -129,3 +129,34 @@ design. A record of each run stands beside this table.
      - 0
      - 832,900
      - ``signoff.rst``
+   * - IR of the uniform grid and of the straps drawn on to the ring
+     - 33a5dfa
+     - power and IR only
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``power_grid.rst``
+   * - seventh whole run, routed-database repair
+     - a09a16d
+     - sign-off, PASS; own utilization check 53.1%
+     - +0.919
+     - 0
+     - +0.144
+     - 0
+     - 0
+     - 838,520
+     - ``signoff.rst``
+   * - record run, one delay cell per hold endpoint
+     - 6475531
+     - sign-off without DRC and LVS, PASS
+     - +0.926
+     - 0
+     - +0.120
+     - 0
+     - 
+     - 833,100
+     - ``signoff.rst``
+

@@ -202,3 +202,124 @@ Every figure of the fifth run's table stands, and mutants caught rose to 28 of
 42.6 s in this run, which shared the machine with the project's own checks,
 and 27.4 s alone.
 
+
+Seventh run: new limits, routed-database repair, TopMetal2 straps
+-----------------------------------------------------------------
+
+The locked limits replaced the top layer by goals of zero signal wire on
+TopMetal1 and TopMetal2 and made the die area a goal. The layout gained the
+repair stage on the routed database (``flow/eco.tcl``) and the TopMetal2
+straps drawn on to the east and west ring (``power_grid.rst``). The run on
+commit a09a16d with ``--record`` passed every check:
+
+.. code-block:: none
+
+    PASS  slack        63 of 63 items passed, 196 s
+    PASS  ir           2 of 2 items passed, 701 s
+    PASS  lvs          21 of 21 items passed, 1454 s
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF PASS tynset: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Setup was +0.919 ns and hold +0.144 ns in every mode, and the drop fell to
+0.50% on VDD. The project's own utilization check then failed at 53.1%
+against 53%: the resizer's hold repair in the repair stage had strung 672
+buffers on 26 endpoints, since it read each new buffer's delay short on the
+extracted nets. The stage now puts one delay cell in front of each endpoint
+under 0.12 ns (commit dce2597), 27 cells in all, and the utilization is
+52.9% again.
+
+Record run on the final layout
+------------------------------
+
+The run on commit 6475531 (the layout of dce2597) with ``--record`` left out
+DRC and LVS, which the release run repeats, and renewed
+``runs/signoff.csv``:
+
+.. code-block:: none
+
+    PASS  slack        63 of 63 items passed, 193 s
+    PASS  clocks       27 of 27 items passed, 311 s
+    PASS  power        5 of 5 items passed, 467 s
+    SIGNOFF PARTIAL tynset (not signed off): 27 passed; not applicable: frozen, rebuilt, levels, faults, record; not run: drc, lvs
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - sixth run
+     - record run
+   * - setup slack, slow corner (func and mbist; shift)
+     - +0.896; +15.71 ns
+     - +0.926; +15.71 ns
+   * - hold slack, fast corner (func and mbist; shift)
+     - +0.102; +0.049 ns
+     - +0.120; +0.120 ns
+   * - clock skew, clock slew, port skew
+     - 0.62 ns, 52 ps, 53 ps
+     - 0.62 ns, 51 ps, 51 ps
+   * - power of the workload run
+     - 87.7 mW
+     - 87.65 mW
+   * - IR drop, VDD and VSS
+     - 0.76%, 0.56%
+     - 0.50% (5.95 mV), 0.42% (5.08 mV)
+   * - standard-cell area, utilization
+     - 832,900 um2, 52.88%
+     - 833,100 um2, 52.89%
+   * - signal wire on TopMetal1 and TopMetal2
+     - none
+     - none
+
+The clock skew figure pairs the lockup latches' falling edge with the
+registers' rising edge; the registers alone spread over 0.113 ns at the slow
+corner (specification, *Clock tree budget*).
+
+Worst paths
+~~~~~~~~~~~
+
+The worst setup path at the slow corner is the same in ``func`` and
+``mbist``, a side B echo lane's multiply into its 38-bit accumulator:
+
+.. code-block:: none
+
+    Startpoint: u_core.u_side_b.u_lane0.u_filter_mult.product[1]$_DFF_PP0_
+    Endpoint: u_core.u_side_b.u_lane0.accumulator[37]$_DFF_PP0_
+         2.1021 ^ u_core.u_side_b.u_lane0.u_filter_mult.product[1]$_DFF_PP0_/CLK
+         7.7968 v u_core.u_side_b.u_lane0.accumulator[37]$_DFF_PP0_/D
+        -0.2190    8.8979   clock uncertainty
+        -0.3483    8.7224   library setup time
+                   0.9257   slack (MET)
+
+The carry of the accumulator's adder sets it, 5.7 ns from clock to clock
+pin. It has stood between 0.80 and 0.93 ns in every whole run since the
+final outline, and the repair stage keeps 0.9 ns in hand, so it was left as
+it is. In ``shift`` the worst setup path runs from a lockup latch through a
+buffer to the ring's ``read_address[0]`` scan input, with 15.71 ns to spare
+at 40 ns.
+
+The worst hold paths at the fast corner are the ones the repair stage
+mended to its 0.12 ns margin:
+
+.. code-block:: none
+
+    func, mbist:
+    Startpoint: u_core.u_side_b.u_impulse.u_thresh_mult.b_shift[1]$_DFF_PP0_
+    Endpoint: u_core.u_side_a.u_impulse.detect_limit[20]$_DFF_PP0_   (SCD)
+         0.9335   data arrival time
+         0.0500    0.9578   clock uncertainty
+        -0.0943    0.8133   library hold time
+                   0.1201   slack (MET)
+
+    shift:
+    Startpoint: u_core.u_ring.u_regs.settings[2]$_DFF_PP0_
+    Endpoint: u_core.u_settings_a.settings[2]$_DFFE_PP0P_   (D)
+         0.9581   data arrival time
+         0.0500    0.9380   clock uncertainty
+        -0.1000    0.8379   library hold time
+                   0.1201   slack (MET)
+
+Both are short paths between neighbouring registers: a scan path from one
+chain member to the next in ``func``, where scan_en is held at 0 but the
+path is still timed, and the settings word from the ring's register into a
+side's settings in ``shift``, where every clock runs at 40 ns from one tester
+clock. Each got one delay cell, which left it at the margin.
