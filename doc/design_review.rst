@@ -254,10 +254,11 @@ fail, and low where only a sign-off check would.
      - Resets were tested at clean release times, and ``rst_n`` only over 8
        core cycles of one crossing.
      - medium
-     - The reset run sweeps ``rst_n`` and each side's soft reset, alone and
-       together, at the minimum length over every core cycle of each
-       crossing transfer.
-     - bench run reset
+     - Open in release 1.0. The sweep of ``rst_n`` and each side's soft
+       reset, alone and together, at the minimum length over every core
+       cycle of each crossing transfer is still being written for the reset
+       run.
+     - bench run reset (today 8 core cycles of one symbol crossing)
    * - H9
      - The corner views carried nominal parasitics at every corner, and an
        empty placement-region pattern was passed over.
