@@ -159,4 +159,13 @@ design. A record of each run stands beside this table.
      - 
      - 833,100
      - ``signoff.rst``
-
+   * - release run, clean clone, release bars
+     - b01f418
+     - sign-off, PASS; every own check passed
+     - +0.926
+     - 0
+     - +0.120
+     - 0
+     - 0
+     - 833,100
+     - ``release.rst``

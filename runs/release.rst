@@ -1,0 +1,115 @@
+Release 1.0
+===========
+
+The release run rebuilt the chip from a clean clone of commit b01f418 into an
+empty build folder, with the command::
+
+   make signoff RELEASE=1 THREADS=8
+
+It ran synthesis, every layout stage with the repair on the routed database,
+the GDS and the views, then ``signoff run signoff/tynset.toml --release``,
+then every own check with its planted fault and the hand-off package. It
+started at 19:27 UTC and ended at 21:05 UTC, 98 minutes in all. The
+commit tagged ``v1.0`` adds only documents and this record to b01f418.
+
+Sign-off
+--------
+
+.. code-block:: none
+
+    PASS  slack        63 of 63 items passed, 199 s
+    PASS  clocks       27 of 27 items passed, 291 s
+    PASS  gatesim      24 of 24 items passed, 444 s
+    PASS  mutants      2 of 2 items passed, 747 s
+    PASS  ir           2 of 2 items passed, 782 s
+    PASS  rtl          7 of 7 items passed, 904 s
+    PASS  lvs          21 of 21 items passed, 1658 s
+    PASS  drc          3 of 3 items passed, 1847 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS tynset: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The layout came out as in the record run (``signoff.rst``): the repair stage
+added the same 27 cells, and every recorded figure lay within its 2%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release run
+   * - setup slack, slow corner (func and mbist; shift)
+     - +0.926 ns; +15.71 ns
+   * - hold slack, fast corner, every mode
+     - +0.120 ns
+   * - power at the virus draw
+     - 87.65 mW (estimate on the SRAMs' typical view)
+   * - IR drop, VDD and VSS
+     - 0.50% and 0.42% (estimate)
+   * - standard-cell area, utilization
+     - 833,100 um2, 52.9%
+   * - die area
+     - 5,419,584 um2
+   * - signal wire on TopMetal1 and TopMetal2
+     - none
+   * - logic cells, synthesized cells
+     - 41,143; 42,946
+   * - coverage of lines and branches, mutants caught (all, control)
+     - 99.1%, 98.0%; 93%, 80%
+
+Own checks
+----------
+
+.. code-block:: none
+
+    scan: PASS chain 0, 3368 bits arrive after exactly 3304 shifts
+    scan: PASS chain 1, 3369 bits arrive after exactly 3303 shifts
+    four_state: PASS 14 and 12 DAC frames, 9 and 7 valid decisions
+    power: PASS idle 3.7400 mW is 7.08% of the power virus's 52.8452 mW, against at most 15%
+    utilization: PASS utilization 52.9% against at most 53%
+    gate_bist: PASS sides A and B of build/tynset/views/tynset_chip.v, March C- finds no fault in the six SRAMs
+    gate_bist: PASS RTL, each of the 24 held read bits sets exactly its own SRAM's fail bit, and the clean runs pass
+    gate_bist: PASS build/tynset/views/tynset_chip.v, each of the 24 held read bits sets exactly its own SRAM's fail bit, and the clean runs pass
+    idle_clocks: PASS RTL, each side's gated clocks stop while it is inactive and run while it is active
+    idle_clocks: PASS build/tynset/views/tynset_chip.v, each side's gated clocks stop while it is inactive and run while it is active
+    clock_skew: PASS
+
+Each check then failed on its planted fault, as it must (``make
+checks-fail``), as did the floorplan check on both wrong floorplans; the
+reference model's check passed and failed on its planted error, and the
+hand-off package took its 12 views and refused a missing one:
+
+.. code-block:: none
+
+    scan-shift: failed on the planted fault, as it must
+    four-state: failed on the planted fault, as it must
+    idle-power: failed on the planted fault, as it must
+    utilization: failed on the planted fault, as it must
+    gate-bist: failed on the planted fault, as it must
+    bist-faults-rtl: failed on the planted fault, as it must
+    bist-faults: failed on the planted fault, as it must
+    idle-clocks-rtl: failed on the planted fault, as it must
+    idle-clocks: failed on the planted fault, as it must
+    clock-skew: failed on the planted fault, as it must
+    check-floorplan-fails: the check failed both wrong floorplans, as it must
+    model: 66 passed, 0 failed
+    handoff: PASS 12 views in build/handoff, listed in MANIFEST.txt
+    handoff-fails: the package refused a missing view, as it must
+    release: make signoff RELEASE=1 exit 0 after 5908 s
+
+Skipped or unchecked
+--------------------
+
+- The release bars leave out the kit's extra DRC rules for a design of over
+  10,000 cells. The seventh whole run, on the same grid with the earlier hold
+  repair, ran them and passed.
+- The sign-off RTL comparison left 622 of 21,423 compare points on 20,000
+  random cycles rather than a proof.
+- The sign-off does not count the 853 recommended pad-rule markers inside the
+  kit's cells, nor check the inputs of the bond pads and output pads for
+  antennas, whose LEF gives no gate area.
+- Power and IR rest on the SRAMs' typical Liberty view and on activity
+  without cell delays. IOVDD and IOVSS were not analysed, and current density
+  on the grid was not checked.
+- Every gate-level simulation ran without delays.
+- The reset sweep over every core cycle of each crossing transfer is not in
+  this release (``README.rst``).
