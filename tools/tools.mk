@@ -69,3 +69,5 @@ $(EQ_DIR)/pass: $(EQ_DIR)/job.yaml
 # project checks
 # scripts/four_state.sh puts its file list and plusargs after this command.
 FOUR_STATE_SIM = $(SIM) sim -nospecify --timescale 1ns/1ps --seed 1 --top four_state_tb -f
+# scripts/reset_clear.sh puts its file list after this command.
+RESET_CLEAR_SIM = $(SIM) sim -nospecify --timescale 1ns/1ps --seed 1 --top reset_clear_tb -f
