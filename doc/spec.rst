@@ -1187,6 +1187,10 @@ targets below, which the project's own scripts check. A miss stands in
      - a pattern passes through both chains
    * - four-state simulation after reset
      - no control output unknown
+   * - registers after ``rst_n`` alone, from an all-X start with every
+       clock stopped (`Resets`_)
+     - every register of the RTL holds a known value by the end of the
+       200 ns minimum
    * - memory BIST on the final netlist
      - March C- passes on both sides in gate simulation
    * - BIST failure path, on the RTL and the final netlist

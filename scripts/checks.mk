@@ -10,17 +10,20 @@ SCAN_SHIFT = SCAN_NETLIST=$(CHECK_NETLIST) SCAN_CHAINS=$(LAYOUT_DIR)/scan_chains
 GATE_BIST = GATE_BIST_NETLIST=$(CHECK_NETLIST) $(CHECK_LIBS) scripts/gate_bist.sh
 IDLE_CLOCKS = IDLE_CLOCKS_NETLIST=$(CHECK_NETLIST) $(CHECK_LIBS) scripts/idle_clocks.sh
 FOUR_STATE = FOUR_STATE_SIM="$(FOUR_STATE_SIM)" scripts/four_state.sh
+RESET_CLEAR = RESET_CLEAR_SIM="$(RESET_CLEAR_SIM)" STDCELL_LIB_SLOW=$(STDCELL_LIB_SLOW) PAD_LIB_SLOW=$(PAD_LIB_SLOW) \
+  scripts/reset_clear.sh
 IDLE_POWER = LAYOUT_DIR=$(LAYOUT_DIR) OPENROAD=$(OPENROAD) $(CHECK_LIBS) scripts/idle_power.sh
 UTILIZATION = python3 scripts/utilization.py $(CHECK_DEF) $(foreach lef,$(LEFS),--lef $(lef))
 CLOCK_SKEW = OPENROAD=$(OPENROAD) THREADS=$(THREADS) LAYOUT_DIR=$(LAYOUT_DIR) scripts/clock_skew.sh --def $(FINAL_DEF)
 
 .PHONY: checks checks-fail scan-shift scan-shift-fails four-state four-state-fails \
         idle-power idle-power-fails utilization utilization-fails gate-bist gate-bist-fails \
-        bist-faults bist-faults-fails idle-clocks idle-clocks-fails clock-skew clock-skew-fails
+        bist-faults bist-faults-fails idle-clocks idle-clocks-fails clock-skew clock-skew-fails \
+        reset-clear reset-clear-fails
 
-checks: scan-shift four-state idle-power utilization gate-bist bist-faults idle-clocks clock-skew
+checks: scan-shift four-state reset-clear idle-power utilization gate-bist bist-faults idle-clocks clock-skew
 
-checks-fail: scan-shift-fails four-state-fails idle-power-fails utilization-fails gate-bist-fails \
+checks-fail: scan-shift-fails four-state-fails reset-clear-fails idle-power-fails utilization-fails gate-bist-fails \
              bist-faults-fails idle-clocks-fails clock-skew-fails
 
 scan-shift:
@@ -28,6 +31,9 @@ scan-shift:
 
 four-state:
 	@$(FOUR_STATE) --dir $(CHECK_DIR)/four_state
+
+reset-clear:
+	@$(RESET_CLEAR) --dir $(CHECK_DIR)/reset_clear
 
 idle-power:
 	@$(IDLE_POWER) --dir $(CHECK_DIR)/power
@@ -66,6 +72,9 @@ scan-shift-fails:
 
 four-state-fails:
 	$(call must_fail,four-state,$(FOUR_STATE) --dir $(CHECK_DIR)/four_state_fault,^four_state: FAIL .* unknown)
+
+reset-clear-fails:
+	$(call must_fail,reset-clear,$(RESET_CLEAR) --dir $(CHECK_DIR)/reset_clear_fault,^reset_clear: FAIL u_core.u_side_a.u_afe_port.sym_r0 .* unknown after rst_n)
 
 idle-power-fails:
 	$(call must_fail,idle-power,$(IDLE_POWER) --dir $(CHECK_DIR)/power_fault,^power: FAIL idle .* against at most)
