@@ -254,11 +254,13 @@ fail, and low where only a sign-off check would.
      - Resets were tested at clean release times, and ``rst_n`` only over 8
        core cycles of one crossing.
      - medium
-     - Open in release 1.0. The sweep of ``rst_n`` and each side's soft
-       reset, alone and together, at the minimum length over every core
-       cycle of each crossing transfer is still being written for the reset
-       run.
-     - bench run reset (today 8 core cycles of one symbol crossing)
+     - Open in release 1.0, closed after it. The ``reset`` run sweeps the
+       assertion of ``rst_n`` and of each side's soft reset, alone and
+       together, at the minimum length, over every core cycle of the
+       settings toggle, the read request and snapshot, the symbol words and
+       both ends of the decision queue, and fails on a bin it misses.
+       Releases meet no transfer, so they are not swept.
+     - bench run reset (``tb/README.rst``, Reset sweep)
    * - H9
      - The corner views carried nominal parasitics at every corner, and an
        empty placement-region pattern was passed over.

@@ -60,6 +60,29 @@ module tynset_tb;
   localparam int KIND_BIST = 4;
   localparam int KIND_SKIP = 5;
 
+  // reset sweep kinds and transfers
+  localparam int SWEEP_RST = 0;
+  localparam int SWEEP_SOFT_A = 1;
+  localparam int SWEEP_SOFT_B = 2;
+  localparam int SWEEP_SOFT_BOTH = 3;
+  localparam int SWEEP_RST_SOFT = 4;
+  localparam int SWEEP_KINDS = 5;
+  localparam int XFER_SETTINGS = 0;
+  localparam int XFER_READ = 1;
+  localparam int XFER_ACK = 2;
+  localparam int XFER_SYMBOL = 3;
+  localparam int XFER_QUEUE_WRITE = 4;
+  localparam int XFER_QUEUE_READ = 5;
+  localparam int XFERS = 6;
+  localparam int SWEEP_BINS = 14;
+  localparam int EVENTS = 128;
+  localparam int CURRENT = 32;
+
+  // The 16-tap equalizer writes a symbol's decision into the queue on the 289th core edge after the
+  // first edge that samples the symbol toggle. The documents only bound this (80 cycles after S + 263),
+  // so the sweep takes the schedule's value to place resets on the queue's write pointer.
+  localparam int QUEUE_WRITE_CYCLES = 289;
+
   typedef struct {
     logic [11:0] y;
     bit impulse;
@@ -99,6 +122,11 @@ module tynset_tb;
     realtime change_hi;
     bit value;
   } step_t;
+
+  typedef struct {
+    int xfer;
+    int edge_index;
+  } transfer_t;
 
   typedef struct {
     bit write;
@@ -243,7 +271,6 @@ module tynset_tb;
   int frm_pos = -1;
   int frm_next_edge = NO_EDGE;
   int frm_length = 32;
-  int frm_frame_length = 32;
   int frm_frame_start = 0;
   logic [11:0] frm_slot [2];
   logic [31:0] rx_bits = 32'd0;
@@ -295,6 +322,18 @@ module tynset_tb;
   realtime last_t29 [2];
   int active_from [2];
   int pass_figure = 0;
+
+  // reset sweep
+  int sweep_hits [SWEEP_KINDS][XFERS][2][SWEEP_BINS];
+  realtime restarted_at [2];
+  realtime decided_at [2];
+  realtime decision_due [2];
+  int option_cut [2];
+  int option_base [2];
+  int option_first [2][CURRENT + 1];
+  realtime option_decided [2][CURRENT + 1];
+  transfer_t option_events [2][CURRENT + 1][EVENTS];
+  int option_count [2][CURRENT + 1];
 
   // helpers
 
@@ -755,7 +794,6 @@ module tynset_tb;
     if (next_edge == frm_next_edge) begin
       frm_frame++;
       frm_pos = 0;
-      frm_frame_length = frm_length;
       frm_frame_start = next_edge;
       frm_next_edge = next_edge + frm_length;
       frm_slot[0] = slot_plan(0, next_edge + 11);
@@ -998,6 +1036,8 @@ module tynset_tb;
       real latency = (rx_start - d.t29) / symbol_time;
       if (slot != d.y || impulse != d.impulse)
         mismatch($sformatf("side %s soft decision of symbol %0d is 0x%03h impulse %0d at %0.1f ns, model gives 0x%03h impulse %0d", side_name(s), d.symbol, slot, impulse, rx_start, d.y, d.impulse));
+      else
+        decided_at[s] = $realtime;
       if (latency < latency_min || latency > latency_max)
         mismatch($sformatf("side %s decision of symbol %0d arrives %.2f symbols after its ADC frame (at %0.1f ns)", side_name(s), d.symbol, latency, rx_start));
     end
@@ -1014,16 +1054,17 @@ module tynset_tb;
     if (p == 0) rx_begin(t);
     rx_bits[p] = b;
     rx_count = p + 1;
+    // The framer port drives frm_rx_data from a register on its own reset, so a side's soft reset after the edge leaves the bit.
     for (int s = 0; s < 2; s++) begin
-      int state = worst_state(s, t);
+      int state = reset_state(s, t);
       if (state == SETTLING) rx_settling[s] = 1'b1;
       if (state == HELD) rx_held[s]++;
     end
     if (checking && p >= 28 && b) mismatch($sformatf("receive frame position %0d is 1 at %0.1f ns", p, $realtime));
-    if (checking && p == frm_frame_length - 1) begin
-      rx_judge_side(0);
-      rx_judge_side(1);
-    end
+
+    // Judge each side once its impulse bit is out, so that a reset later in the frame leaves its slot whole.
+    if (checking && p == 25) rx_judge_side(0);
+    if (checking && p == 27) rx_judge_side(1);
   endfunction
 
   // AFE clock step
@@ -2077,26 +2118,6 @@ module tynset_tb;
     return first;
   endfunction
 
-  // soft reset of an active side s for the minimum of one ring frame, in mid-traffic
-  task automatic soft_reset_pulse(int s);
-    realtime release_at;
-    int first = -1;
-    int held;
-    int freed;
-    ring_wait_idle();
-    for (int m = adc_frame[s] + 5; m < adc_frame[s] + 8 && first < 0; m++)
-      for (int position = 5; position < 29 && first < 0; position += 3) begin
-        release_at = afe_time(start_pred(s, m)) + position * afe_period;
-        first = taken_after_release(s, release_at, release_at + ring_period);
-      end
-    if (first < 0) plan_fault($sformatf("no clean release found for the soft reset of side %s", side_name(s)));
-    void'(plan_restart(s, release_at - 32 * ring_period, release_at));
-    $display("bench: side %s takes symbols again from frame %0d", side_name(s), first);
-    held = ring_issue(1'b1, side_addr(s, REG_CTRL), setting[s][REG_CTRL] | CTRL_SOFT_RESET, release_at - 32 * ring_period, 0);
-    freed = ring_issue(1'b1, side_addr(s, REG_CTRL), setting[s][REG_CTRL], 0.0, 0);
-    ring_wait(freed);
-  endtask
-
   // make frame m of side s start on edge e
   function automatic void move_sync(int s, int m, int e);
     if (m - 1 == adc_frame[s]) adc_next_edge[s] = e;
@@ -2138,16 +2159,6 @@ module tynset_tb;
     held = ring_issue(1'b1, side_addr(s, REG_CTRL), setting[s][REG_CTRL] | CTRL_SOFT_RESET, release_at - 32 * ring_period, 0);
     freed = ring_issue(1'b1, side_addr(s, REG_CTRL), setting[s][REG_CTRL], 0.0, 0);
     ring_wait(freed);
-  endtask
-
-  // rst_n of the minimum length from time t, then the ports start on their first clock
-  task automatic chip_reset_at(realtime t, int psi_a, int psi_b);
-    #(t - $realtime);
-    chip_reset_assert();
-    #(clear_of_edges($realtime + 200.0) - $realtime);
-    chip_reset_release();
-    ports_start(psi_a, psi_b, 0, 0);
-    ring_read(ADDR_CHIP_ID);
   endtask
 
   // rst_n, then a STATUS read of side s whose snapshot falls on the 258th core edge after rst_n rises
@@ -2201,89 +2212,727 @@ module tynset_tb;
                          side_name(s), release_at));
   endtask
 
-  task automatic run_reset();
-    int first [2];
-    int m;
-    int tries;
-    realtime release_a;
-    realtime release_b;
-    boot(20, 24, pick(0, 31), 0);
-    activate(0, CASE_ECHO, 0, first[0]);
-    activate(1, CASE_ECHO, 0, first[1]);
-    wait_frame(0, first[0] + 8);
+  // reset sweep
 
-    // each side's soft reset alone, in mid-traffic
-    soft_reset_pulse(0);
-    wait_frame(0, active_from[0] + 6);
-    soft_reset_pulse(1);
-    wait_frame(1, active_from[1] + 6);
-    read_side(0);
-    read_side(1);
+  function automatic int bin_low(int x);
+    return (x == XFER_ACK) ? 1 : -1;
+  endfunction
+
+  function automatic int bin_high(int x);
+    if (x == XFER_QUEUE_WRITE) return 11;
+    if (x == XFER_QUEUE_READ) return 2;
+    return 3;
+  endfunction
+
+  function automatic string xfer_name(int x);
+    case (x)
+      XFER_SETTINGS: return "settings";
+      XFER_READ: return "read request";
+      XFER_ACK: return "read acknowledge";
+      XFER_SYMBOL: return "symbol";
+      XFER_QUEUE_WRITE: return "queue write";
+      default: return "queue read";
+    endcase
+  endfunction
+
+  function automatic string kind_name(int kind);
+    case (kind)
+      SWEEP_RST: return "rst_n";
+      SWEEP_SOFT_A: return "soft reset A";
+      SWEEP_SOFT_B: return "soft reset B";
+      SWEEP_SOFT_BOTH: return "both soft resets";
+      default: return "rst_n with both soft resets";
+    endcase
+  endfunction
+
+  // Resets that reach both sides count the transfers of either side under side A.
+  function automatic bit sweep_needs(int kind, int x, int s);
+    case (kind)
+      SWEEP_RST: return s == 0;
+      SWEEP_RST_SOFT: return x == XFER_SETTINGS && s == 0;
+      SWEEP_SOFT_B: return x >= XFER_SYMBOL && s == 1;
+      default: return x >= XFER_SYMBOL && s == 0;
+    endcase
+  endfunction
+
+  function automatic int sweep_side(int kind, int s);
+    return (kind == SWEEP_RST || kind == SWEEP_SOFT_BOTH) ? 0 : s;
+  endfunction
+
+  function automatic int sweep_missing(int kind, int side);
+    int count = 0;
+    for (int x = 0; x < XFERS; x++)
+      for (int s = 0; s < 2; s++)
+        if (sweep_needs(kind, x, s) && (side < 0 || side == s))
+          for (int b = bin_low(x); b <= bin_high(x); b++)
+            if (sweep_hits[kind][x][s][b + 1] == 0) count++;
+    return count;
+  endfunction
+
+  function automatic int framer_start_from(int e);
+    if (frm_next_edge >= NO_EDGE) return NO_EDGE;
+    if (e <= frm_next_edge) return frm_next_edge - ((frm_next_edge - e) / frm_length) * frm_length;
+    return frm_next_edge + ((e - frm_next_edge + frm_length - 1) / frm_length) * frm_length;
+  endfunction
+
+  // last edge before e on which the framer completes the transmit slot of side s
+  function automatic int framer_slot_before(int s, int e);
+    int f = framer_start_from(e - 11 - 12 * s);
+    if (f >= NO_EDGE) return NO_EDGE;
+    return f - frm_length + 11 + 12 * s;
+  endfunction
+
+  // first core edge that samples the symbol toggle of frame m
+  function automatic int symbol_edge(int s, int m);
+    return core_edge_after(afe_time(start_pred(s, m) + 29));
+  endfunction
+
+  // time by which the framer line has carried the first decision of a side that takes symbols from frame first
+  function automatic realtime first_decision_at(int s, int first);
+    int visible = afe_edge_after(core_time(symbol_edge(s, first + 1) + QUEUE_WRITE_CYCLES)) + 2;
+    int f = framer_start_from(visible);
+    return (f >= NO_EDGE) ? NEVER : afe_time(f + 27 + 2 * s);
+  endfunction
+
+  function automatic void add_transfer(int s, int k, int x, int c);
+    if (option_count[s][k] >= EVENTS) return;
+    option_events[s][k][option_count[s][k]].xfer = x;
+    option_events[s][k][option_count[s][k]].edge_index = c;
+    option_count[s][k]++;
+  endfunction
+
+  // transfers of side s that start by core edge last, for symbols from frame first on (every frame, or the planned ones)
+  function automatic void load_transfers(int s, int k, int first, bit every, int last);
+    int seen = 0;
+    int visible = NO_EDGE;
+    option_count[s][k] = 0;
+    for (int m = first; m < MAX_FRAMES; m++) begin
+      int c = symbol_edge(s, m);
+      if (c > last) break;
+      if (!every && plan_case[s][m] < 0) continue;
+      add_transfer(s, k, XFER_SYMBOL, c);
+      add_transfer(s, k, XFER_QUEUE_WRITE, c + QUEUE_WRITE_CYCLES);
+      seen++;
+      if (seen == 2) visible = afe_edge_after(core_time(c + QUEUE_WRITE_CYCLES)) + 2;
+    end
+
+    // The queue runs once two decisions are visible, and from then on every framer frame reads an entry.
+    if (visible < NO_EDGE)
+      for (int f = framer_start_from(visible); f < NO_EDGE; f += frm_length) begin
+        int c = core_edge_after(afe_time(f));
+        if (c > last) break;
+        add_transfer(s, k, XFER_QUEUE_READ, c);
+      end
+  endfunction
+
+  function automatic void clear_options(int s);
+    for (int k = 0; k <= CURRENT; k++) begin
+      option_first[s][k] = -1;
+      option_count[s][k] = 0;
+    end
+  endfunction
+
+  // the side's running plan as the only option
+  function automatic void load_current(int s, int last);
+    clear_options(s);
+    option_first[s][CURRENT] = active_from[s];
+    option_decided[s][CURRENT] = decision_due[s];
+    load_transfers(s, CURRENT, active_from[s], 1'b0, last);
+  endfunction
+
+  // Frames from the first one in the hold up to edge first_edge are cut below 30 clocks, so they carry no symbol.
+  // The last of them starts before the transmit slot that first_edge takes, so the slot belongs to the first frame.
+  function automatic int fill_frames(int s, int first_edge);
+    int m = option_cut[s];
+    int e = start_pred(s, m);
+    int last = (first_edge - 29 > e) ? first_edge - 29 : e;
+    int count = (last - e + 28) / 29;
+    for (int k = 0; k < count; k++) begin
+      adc_length[s][m + k] = (last - e) / (count - k);
+      e += adc_length[s][m + k];
+    end
+    adc_length[s][m + count] = first_edge - last;
+    return m + count + 1;
+  endfunction
+
+  // Option k restarts side s after a soft reset with its first symbol from the frame that starts k clocks after the
+  // earliest edge with a fresh transmit slot, cleared memories and a certain sync.
+  function automatic void load_options(int s, realtime asserted, realtime released, int last);
+    int cut = (adc_frame[s] > 0) ? adc_frame[s] : 0;
+    int will = afe_edge_after(released + 4 * core_period) + 2;
+    int slot = framer_slot_before(s, will + frm_length);
+    int base = afe_edge_after(released + 300 * core_period) - 29;
+    int saved [8];
+    clear_options(s);
+    while (start_pred(s, cut) <= afe_edge_after(asserted)) cut++;
+    option_cut[s] = cut;
+    if (base < slot + 1) base = slot + 1;
+    if (base < will) base = will;
+    for (int k = 0; k < 8; k++) saved[k] = adc_length[s][cut + k];
+    for (int k = 0; k < CURRENT; k++) begin
+      int first;
+      option_first[s][k] = -1;
+      if ((base + k - slot) % frm_length == 0 || (base + k - slot) % frm_length > 28) continue;
+      first = fill_frames(s, base + k);
+      option_first[s][k] = first;
+      option_decided[s][k] = first_decision_at(s, first);
+      load_transfers(s, k, first, 1'b1, last);
+      for (int n = 0; n < 8; n++) adc_length[s][cut + n] = saved[n];
+    end
+    option_base[s] = base;
+  endfunction
+
+  function automatic void take_option(int s, int k, realtime asserted);
+    drop_symbols_after(s, asserted);
+    if (k < CURRENT) void'(fill_frames(s, option_base[s] + k));
+    plan_symbols(s, option_first[s][k], CASE_ECHO, 0);
+    active_from[s] = option_first[s][k];
+    decision_due[s] = option_decided[s][k];
+  endfunction
+
+  // Queue reads count four times among the new bins, because their framer phase can't be moved.
+  function automatic int fresh_hits(int kind, int s, int k, int c);
+    int count = 0;
+    int side = sweep_side(kind, s);
+    for (int n = 0; n < option_count[s][k]; n++) begin
+      int x = option_events[s][k][n].xfer;
+      int b = c - option_events[s][k][n].edge_index;
+      if (b >= bin_low(x) && b <= bin_high(x) && sweep_needs(kind, x, side) && sweep_hits[kind][x][side][b + 1] == 0)
+        count += (x == XFER_QUEUE_READ) ? 4 : 1;
+    end
+    return count;
+  endfunction
+
+  function automatic void count_hits(int kind, int s, int k, int c, int step);
+    int side = sweep_side(kind, s);
+    for (int n = 0; n < option_count[s][k]; n++) begin
+      int x = option_events[s][k][n].xfer;
+      int b = c - option_events[s][k][n].edge_index;
+      if (b >= bin_low(x) && b <= bin_high(x)) sweep_hits[kind][x][side][b + 1] += step;
+    end
+  endfunction
+
+  function automatic string mark_hits(int kind, int s, int k, int c);
+    string text = "";
+    int side = sweep_side(kind, s);
+    for (int n = 0; n < option_count[s][k]; n++) begin
+      int x = option_events[s][k][n].xfer;
+      int b = c - option_events[s][k][n].edge_index;
+      if (b >= bin_low(x) && b <= bin_high(x)) begin
+        sweep_hits[kind][x][side][b + 1]++;
+        text = {text, $sformatf(", %s %s %0d", xfer_name(x), side_name(s), b)};
+      end
+    end
+    return text;
+  endfunction
+
+  // option of side s with the most new bins for a reset on core edge c, deciding before time t
+  function automatic int best_option(int kind, int s, int c, realtime t, output int fresh);
+    int best = -1;
+    fresh = 0;
+    for (int k = 0; k <= CURRENT; k++) begin
+      int n;
+      if (option_first[s][k] < 0 || option_decided[s][k] >= t) continue;
+      n = fresh_hits(kind, s, k, c);
+      if (best < 0 || n > fresh) begin
+        best = k;
+        fresh = n;
+      end
+    end
+    return best;
+  endfunction
+
+  // core edge on which a SOFT_RESET write that ends on ring edge r resets the side, or -1 if that is not certain
+  function automatic int soft_edge(int r);
+    realtime t = ring_time(r);
+    realtime since = t - core_time(core_edge_after(t) - 1);
+    if (since < 0.5 || since > core_period - 0.5) return -1;
+    return core_edge_after(t) + 2;
+  endfunction
+
+  function automatic int horizon(int r);
+    return core_edge_after(ring_time(r + 900)) + 20;
+  endfunction
+
+  task automatic wait_decided();
+    realtime due = (decision_due[0] > decision_due[1]) ? decision_due[0] : decision_due[1];
+    if (due > $realtime) #(due - $realtime);
+    #(afe_period);
+  endtask
+
+  function automatic void check_resumed(int s, realtime t);
+    if (restarted_at[s] > 0.0 && decided_at[s] <= restarted_at[s])
+      mismatch($sformatf("side %s gave no decision between its restart at %0.1f ns and the next reset at %0.1f ns", side_name(s), restarted_at[s], t));
+  endfunction
+
+  // A soft reset pulse takes ring edges r - 31 to r + 32, with the write of 1 ending on r and then the write of 0.
+  function automatic int find_pulse(int kind, int s, int r_lo, int r_other, output int d, output string text);
+    int fresh;
+    int best_r = -1;
+    int best_fresh = 0;
+    for (int r = r_lo; r < r_lo + 800 && (best_r < 0 || (r < best_r + 30 && best_fresh < 4)); r++) begin
+      int c = soft_edge(r);
+      int k;
+      if (c < 0 || (r_other >= 0 && r > r_other - 64 && r < r_other + 64)) continue;
+      k = best_option(kind, s, c, ring_time(r), fresh);
+      if (k >= 0 && fresh > best_fresh) begin
+        best_r = r;
+        best_fresh = fresh;
+      end
+    end
+    text = "";
+    if (best_r >= 0) begin
+      d = best_option(kind, s, soft_edge(best_r), ring_time(best_r), fresh);
+      text = mark_hits(kind, s, d, soft_edge(best_r));
+      return best_r;
+    end
+    d = best_option(kind, s, 0, NEVER, fresh);
+    return -1;
+  endfunction
+
+  // each side's soft reset alone, one ring frame long, on every core cycle of its symbol and queue transfers
+  task automatic sweep_soft_alone();
+    int next [2] = '{-1, -1};
+    int pulses [2] = '{0, 0};
+    string hits [2];
+    int d;
+    int fresh;
+    int booked;
+    ring_wait_idle();
+    booked = ring_edges + 2;
+    for (int s = 0; s < 2; s++) begin
+      int r_lo = (s == 0) ? ring_edges + 100 : next[0] + 64;
+      load_current(s, horizon(r_lo));
+      next[s] = find_pulse((s == 0) ? SWEEP_SOFT_A : SWEEP_SOFT_B, s, r_lo, -1, d, hits[s]);
+    end
+    while (!stopping && (next[0] >= 0 || next[1] >= 0)) begin
+      int s = (next[1] < 0 || (next[0] >= 0 && next[0] < next[1])) ? 0 : 1;
+      int kind = (s == 0) ? SWEEP_SOFT_A : SWEEP_SOFT_B;
+      int r = next[s];
+      int c = soft_edge(r);
+      int id;
+      string text = "";
+
+      // plan the side's next pulse, with its ADC frames cut during this one
+      load_options(s, core_time(c), ring_time(r + 32), horizon(r + 64));
+      next[s] = -1;
+      if (sweep_missing(kind, s) > 0 && pulses[s] < 40) next[s] = find_pulse(kind, s, r + 64, next[1 - s], d, text);
+      else d = best_option(kind, s, 0, NEVER, fresh);
+      if (d < 0) begin
+        plan_fault($sformatf("side %s finds no restart after its soft reset on ring edge %0d", side_name(s), r));
+        return;
+      end
+      take_option(s, d, ring_time(r));
+
+      // status where the ring has a free frame, then the pulse
+      if (booked < r - 63) void'(ring_issue(1'b0, side_addr(s, REG_STATUS), 16'd0, ring_time(r - 32), 0));
+      id = ring_issue(1'b1, side_addr(s, REG_CTRL), CTRL_ACTIVE | CTRL_SOFT_RESET, ring_time(r), 0);
+      void'(ring_issue(1'b1, side_addr(s, REG_CTRL), CTRL_ACTIVE, 0.0, 0));
+      booked = r + 32;
+      ring_wait(id);
+      check_resumed(s, ring_time(r));
+      restarted_at[s] = ring_time(r + 32);
+      pulses[s]++;
+      $display("bench: sweep %s pulse %0d on core edge %0d%s", kind_name(kind), pulses[s], c, hits[s]);
+      hits[s] = text;
+    end
+  endtask
+
+  // A pair takes ring edges r - 31 to r + 96, with A and B written to 1 and then both back to 0. B's new bins count only
+  // where A's reset does not hit them already.
+  function automatic int pair_fresh(int r, output int da, output int db);
+    int ca = soft_edge(r);
+    int cb = soft_edge(r + 32);
+    int fa;
+    int fb;
+    da = -1;
+    db = -1;
+    if (ca < 0 || cb < 0) return 0;
+    da = best_option(SWEEP_SOFT_BOTH, 0, ca, ring_time(r), fa);
+    if (da < 0) return 0;
+    count_hits(SWEEP_SOFT_BOTH, 0, da, ca, 1);
+    db = best_option(SWEEP_SOFT_BOTH, 1, cb, ring_time(r + 32), fb);
+    count_hits(SWEEP_SOFT_BOTH, 0, da, ca, -1);
+    if (db < 0) return 0;
+    return (fa > 0) + (fb > 0);
+  endfunction
+
+  // the first pair that hits new bins on both sides, or, if none comes within 60 ring clocks of the first pair that hits one, that one
+  function automatic int find_pair(int r_lo, output int da, output int db, output string text_a, output string text_b);
+    int first = -1;
+    int fa;
+    for (int r = r_lo; r < r_lo + 800 && (first < 0 || r <= first + 60); r++) begin
+      int hits = pair_fresh(r, da, db);
+      if (hits == 2 || (hits == 1 && sweep_missing(SWEEP_SOFT_BOTH, 0) == 1)) begin
+        first = r;
+        break;
+      end
+      if (hits == 1 && first < 0) first = r;
+    end
+    if (first >= 0) begin
+      void'(pair_fresh(first, da, db));
+      text_a = mark_hits(SWEEP_SOFT_BOTH, 0, da, soft_edge(first));
+      text_b = mark_hits(SWEEP_SOFT_BOTH, 1, db, soft_edge(first + 32));
+      return first;
+    end
+    da = best_option(SWEEP_SOFT_BOTH, 0, 0, NEVER, fa);
+    db = best_option(SWEEP_SOFT_BOTH, 1, 0, NEVER, fa);
+    return -1;
+  endfunction
+
+  // both soft resets, A's and one ring frame later B's, on every core cycle of the transfers of either side
+  task automatic sweep_soft_both();
+    int r;
+    int pairs = 0;
+    int da;
+    int db;
+    string text_a;
+    string text_b;
+    int booked;
+    ring_wait_idle();
+    booked = ring_edges + 2;
+    load_current(0, horizon(ring_edges + 128));
+    load_current(1, horizon(ring_edges + 128));
+    r = find_pair(ring_edges + 128, da, db, text_a, text_b);
+    while (r >= 0 && !stopping) begin
+      int ca = soft_edge(r);
+      int cb = soft_edge(r + 32);
+      int next = -1;
+      int id_a;
+      int id_b;
+      string next_a = "";
+      string next_b = "";
+
+      // plan the next pair, with each side's ADC frames cut during this one
+      load_options(0, core_time(ca), ring_time(r + 64), horizon(r + 128));
+      load_options(1, core_time(cb), ring_time(r + 96), horizon(r + 128));
+      if (sweep_missing(SWEEP_SOFT_BOTH, -1) > 0 && pairs < 40) begin
+        next = find_pair(r + 128, da, db, next_a, next_b);
+      end else begin
+        int fresh;
+        da = best_option(SWEEP_SOFT_BOTH, 0, 0, NEVER, fresh);
+        db = best_option(SWEEP_SOFT_BOTH, 1, 0, NEVER, fresh);
+      end
+      if (da < 0 || db < 0) begin
+        plan_fault($sformatf("no restart found for both sides after the soft resets on ring edge %0d", r));
+        return;
+      end
+      take_option(0, da, ring_time(r));
+      take_option(1, db, ring_time(r + 32));
+
+      // status where the ring has free frames, then the pair
+      if (booked < r - 95) void'(ring_issue(1'b0, side_addr(0, REG_STATUS), 16'd0, ring_time(r - 64), 0));
+      if (booked < r - 63) void'(ring_issue(1'b0, side_addr(1, REG_STATUS), 16'd0, ring_time(r - 32), 0));
+      booked = r + 96;
+      id_a = ring_issue(1'b1, side_addr(0, REG_CTRL), CTRL_ACTIVE | CTRL_SOFT_RESET, ring_time(r), 0);
+      id_b = ring_issue(1'b1, side_addr(1, REG_CTRL), CTRL_ACTIVE | CTRL_SOFT_RESET, 0.0, 0);
+      void'(ring_issue(1'b1, side_addr(0, REG_CTRL), CTRL_ACTIVE, 0.0, 0));
+      void'(ring_issue(1'b1, side_addr(1, REG_CTRL), CTRL_ACTIVE, 0.0, 0));
+      ring_wait(id_a);
+      check_resumed(0, ring_time(r));
+      ring_wait(id_b);
+      check_resumed(1, ring_time(r + 32));
+      restarted_at[0] = ring_time(r + 64);
+      restarted_at[1] = ring_time(r + 96);
+      pairs++;
+      $display("bench: sweep %s pair %0d on core edges %0d and %0d%s%s", kind_name(SWEEP_SOFT_BOTH), pairs, ca, cb, text_a, text_b);
+      text_a = next_a;
+      text_b = next_b;
+      r = next;
+    end
+  endtask
+
+  // a time in the core cycle before edge c, after the given times and clear of AFE and ring edges, or -1
+  function automatic realtime time_in_cycle(int c, realtime lower, realtime upper);
+    realtime lo = core_time(c - 1) + 0.6;
+    realtime hi = core_time(c) - 0.6;
+    if (lo < lower + 0.6) lo = lower + 0.6;
+    if (hi > upper - 0.6) hi = upper - 0.6;
+    for (realtime t = lo; t <= hi; t += 0.2) begin
+      realtime da = t - afe_time(afe_edge_after(t) - 1);
+      realtime dr = t - ring_time(ring_edge_after(t) - 1);
+      if (da > 0.6 && da < afe_period - 0.6 && dr > 0.6 && dr < ring_period - 0.6) return t;
+    end
+    return -1.0;
+  endfunction
+
+  // CTRL write edge from r_min on that activates side s from frame first, with no ADC frame of s starting while ACTIVE
+  // crosses and the transmit slot of that frame still to be planned, or -1
+  function automatic int activation_edge(int s, int r_min, output int first);
+    for (int r = r_min; r < r_min + 80; r++) begin
+      realtime t = ring_time(r);
+      int may = afe_edge_after(t) + 2;
+      int will = afe_edge_after(t + 4 * core_period) + 2;
+      int e;
+      int slot;
+      first = adc_frame[s] + 1;
+      while (start_pred(s, first) < will) first++;
+      e = start_pred(s, first);
+      slot = framer_slot_before(s, e);
+      if (e - adc_length[s][first - 1] < may && slot != e - frm_length && slot - 11 - 12 * s > afe_edges + 2) return r;
+    end
+    return -1;
+  endfunction
+
+  function automatic int activate_soon(int s, int r_min);
+    int first;
+    int r = activation_edge(s, r_min, first);
+    if (r < 0) begin
+      plan_fault($sformatf("no activation found for side %s after rst_n", side_name(s)));
+      return r_min;
+    end
+    plan_symbols(s, first, CASE_ECHO, 0);
+    active_from[s] = first;
+    decision_due[s] = first_decision_at(s, first);
+    void'(ring_issue(1'b1, side_addr(s, REG_CTRL), CTRL_ACTIVE, ring_time(r), 0));
+    return r;
+  endfunction
+
+  // first ring bin not yet hit, or side bins only (x < 0)
+  function automatic void next_chip_target(output int kind, output int x, output int b);
+    kind = SWEEP_RST;
+    x = -1;
+    b = 0;
+    for (int k = SWEEP_RST; k <= SWEEP_RST_SOFT && x < 0; k += SWEEP_RST_SOFT)
+      for (int y = XFER_SETTINGS; y <= XFER_ACK && x < 0; y++)
+        if (sweep_needs(k, y, 0))
+          for (int bin = bin_low(y); bin <= bin_high(y) && x < 0; bin++)
+            if (sweep_hits[k][y][0][bin + 1] == 0) begin
+              kind = k;
+              x = y;
+              b = bin;
+            end
+  endfunction
+
+  // The rst_n time in bin b of ring transfer x after time allow is the candidate with the most new side bins among the
+  // transfers loaded as option CURRENT, and of those the earliest.
+  function automatic int chip_reset_plan(int kind, int x, int b, int booked, realtime allow, output int best_r, output int best_c, output realtime best_t);
+    int best_score = -1;
+    best_r = -1;
+    best_c = -1;
+    best_t = -1.0;
+    if (x < 0) begin
+      // only edges in some side window can score
+      for (int s = 0; s < 2; s++)
+        for (int n = 0; n < option_count[s][CURRENT]; n++)
+          for (int bin = bin_low(option_events[s][CURRENT][n].xfer); bin <= bin_high(option_events[s][CURRENT][n].xfer); bin++) begin
+            int c = option_events[s][CURRENT][n].edge_index + bin;
+            int score;
+            realtime t;
+            if (c <= core_edge_after(allow)) continue;
+            score = fresh_hits(SWEEP_RST, 0, CURRENT, c) + fresh_hits(SWEEP_RST, 1, CURRENT, c);
+            if (score == 0 || score < best_score || (score == best_score && c >= best_c)) continue;
+            t = time_in_cycle(c, allow, NEVER);
+            if (t < 0.0) continue;
+            best_score = score;
+            best_c = c;
+            best_t = t;
+          end
+    end else begin
+      int r_lo = (kind == SWEEP_RST_SOFT) ? booked + 64 : (x == XFER_SETTINGS) ? booked + 32 : booked + 8;
+      if (r_lo < ring_edge_after(allow) - 24) r_lo = ring_edge_after(allow) - 24;
+      for (int r = r_lo; r < r_lo + 60 && best_score < 2; r++) begin
+        realtime t0 = ring_time(r);
+        int c1 = core_edge_after(t0);
+        int c_lo = c1 + b;
+        int c_hi = c1 + b;
+        realtime lower = (b == 0) ? t0 : 0.0;
+        realtime upper = NEVER;
+        if (x == XFER_ACK) begin
+          int r1 = ring_edge_after(core_time(c1 + 2));
+          lower = ring_time(r1 + b - 1);
+          upper = ring_time(r1 + b);
+          c_lo = core_edge_after(lower);
+          c_hi = core_edge_after(upper);
+        end
+        for (int c = c_lo; c <= c_hi; c++) begin
+          realtime t = time_in_cycle(c, (lower > allow) ? lower : allow, upper);
+          int score = 0;
+          if (t < 0.0) continue;
+          if (kind == SWEEP_RST) score = fresh_hits(SWEEP_RST, 0, CURRENT, c) + fresh_hits(SWEEP_RST, 1, CURRENT, c);
+          if (score > best_score) begin
+            best_score = score;
+            best_r = r;
+            best_c = c;
+            best_t = t;
+          end
+        end
+      end
+    end
+    return best_score;
+  endfunction
+
+  // restart after rst_n, with the ADC and framer phases that put the next rst_n on the most new side bins, then both sides
+  // activated and checking reads
+  task automatic chip_restart(bit read_ctrl, bit read_setting, output int booked);
+    int kind;
+    int x;
+    int b;
+    int best_score = -2;
+    realtime best_t = NEVER;
+    int best_psi = 1;
+    int best_delta = 16;
+    int frm_off = pick(0, 31);
+    int r;
+    int start = pick(0, 30);
+    next_chip_target(kind, x, b);
+
+    // side bins alone need no search, so they take the first phases that work
+    for (int k = 0; k < 31 && (x >= 0 || best_score < 0); k++)
+      for (int delta = 8; delta < 32; delta += 8) begin
+        int psi_a = (start + k) % 31 + 1;
+        int psi_b = (psi_a + 12 - delta + 32) % 32;
+        int first [2];
+        int r_a;
+        int r_b;
+        int r_x;
+        int c_x;
+        int score;
+        realtime t_x;
+        realtime allow;
+        if (psi_b == 0) continue;
+        ports_start(psi_a, psi_b, frm_off, 0);
+        r_a = activation_edge(0, ring_next_edge + 31 + (read_ctrl ? 32 : 0), first[0]);
+        r_b = (r_a < 0) ? -1 : activation_edge(1, r_a + 32, first[1]);
+        if (r_b < 0) continue;
+        allow = first_decision_at(0, first[0]);
+        if (first_decision_at(1, first[1]) > allow) allow = first_decision_at(1, first[1]);
+        score = 0;
+        t_x = allow;
+        if (x >= 0) begin
+          for (int s = 0; s < 2; s++) load_transfers(s, CURRENT, first[s], 1'b1, core_edge_after(allow) + 3000);
+          score = chip_reset_plan(kind, x, b, r_b + (read_setting ? 96 : 64), allow + 1.0, r_x, c_x, t_x);
+        end
+        if (t_x < 0.0) continue;
+        if (score > best_score || (score == best_score && t_x < best_t)) begin
+          best_score = score;
+          best_t = t_x;
+          best_psi = psi_a;
+          best_delta = delta;
+        end
+      end
+
+    ports_start(best_psi, (best_psi + 12 - best_delta + 32) % 32, frm_off, 0);
+    restarted_at[0] = chip_resets[$].to_time;
+    restarted_at[1] = chip_resets[$].to_time;
+    r = ring_next_edge + 31;
+    if (read_ctrl) begin
+      void'(ring_issue(1'b0, side_addr(1, REG_CTRL), 16'd0, ring_time(r), 0));
+      r += 32;
+    end
+    r = activate_soon(0, r);
+    r = activate_soon(1, r + 32);
+    if (read_setting) begin
+      r += 32;
+      void'(ring_issue(1'b0, side_addr(0, REG_MU_ECHO), 16'd0, ring_time(r), 0));
+    end
+    void'(ring_issue(1'b0, side_addr(0, REG_STATUS), 16'd0, ring_time(r + 32), 0));
+    void'(ring_issue(1'b0, side_addr(1, REG_STATUS), 16'd0, ring_time(r + 64), 0));
+    booked = r + 64;
+  endtask
+
+  // rst_n of the minimum length in bin b of ring transfer x (or of side transfers only, x < 0), then the restart
+  task automatic chip_reset_step(int kind, int x, int b, int step, inout int booked);
+    realtime allow = ((decision_due[0] > decision_due[1]) ? decision_due[0] : decision_due[1]) + 1.0;
+    int best_r;
+    int best_c;
+    realtime best_t;
+    string text;
+    load_current(0, core_edge_after(allow) + 3000);
+    load_current(1, core_edge_after(allow) + 3000);
+    void'(chip_reset_plan(kind, x, b, booked, allow, best_r, best_c, best_t));
+    if (best_t < 0.0) begin
+      plan_fault($sformatf("no time found for %s in bin %0d of the %s transfer", kind_name(kind), b, (x < 0) ? "side" : xfer_name(x)));
+      stopping = 1'b1;
+      return;
+    end
+
+    // the transfer, then rst_n in its bin
+    if (kind == SWEEP_RST_SOFT) begin
+      drop_symbols_after(0, ring_time(best_r - 32));
+      drop_symbols_after(1, ring_time(best_r));
+      void'(ring_issue(1'b1, side_addr(0, REG_CTRL), CTRL_ACTIVE | CTRL_SOFT_RESET, ring_time(best_r - 32), 0));
+      void'(ring_issue(1'b1, side_addr(1, REG_CTRL), CTRL_ACTIVE | CTRL_SOFT_RESET, ring_time(best_r), 0));
+    end else if (x == XFER_SETTINGS) begin
+      void'(ring_issue(1'b1, side_addr(0, REG_MU_ECHO), 16'h1234, ring_time(best_r), 0));
+    end else if (x >= 0) begin
+      void'(ring_issue(1'b0, side_addr(0, REG_STATUS), 16'd0, ring_time(best_r + 24), 0));
+    end
+    #(best_t - $realtime);
+    check_resumed(0, best_t);
+    check_resumed(1, best_t);
+    chip_reset_assert();
+    text = "";
+    if (x >= 0) begin
+      sweep_hits[kind][x][0][b + 1]++;
+      text = $sformatf(", %s %0d", xfer_name(x), b);
+    end
+    if (kind == SWEEP_RST) text = {text, mark_hits(SWEEP_RST, 0, CURRENT, best_c), mark_hits(SWEEP_RST, 1, CURRENT, best_c)};
+    $display("bench: sweep %s step %0d before core edge %0d%s", kind_name(kind), step, best_c, text);
+    #(clear_of_edges($realtime + 200.0) - $realtime);
+    chip_reset_release();
+    chip_restart(kind == SWEEP_RST_SOFT, kind == SWEEP_RST && x == XFER_SETTINGS, booked);
+  endtask
+
+  // rst_n alone on the ring transfers and on either side's transfers, then rst_n with both soft resets
+  task automatic sweep_chip_resets();
+    int booked;
+    int step = 0;
+    ring_wait_idle();
+    booked = ring_edges + 2;
+    while (!stopping && step < 60 && (sweep_missing(SWEEP_RST, -1) > 0 || sweep_missing(SWEEP_RST_SOFT, -1) > 0)) begin
+      int kind;
+      int x;
+      int b;
+      next_chip_target(kind, x, b);
+      step++;
+      chip_reset_step(kind, x, b, step, booked);
+    end
+
+    // the last restart decides as well
+    wait_decided();
+    check_resumed(0, $realtime);
+    check_resumed(1, $realtime);
+  endtask
+
+  function automatic void sweep_report();
+    for (int kind = 0; kind < SWEEP_KINDS; kind++) begin
+      string missing = "";
+      int count = 0;
+      for (int x = 0; x < XFERS; x++)
+        for (int s = 0; s < 2; s++)
+          if (sweep_needs(kind, x, s))
+            for (int b = bin_low(x); b <= bin_high(x); b++) begin
+              count++;
+              if (sweep_hits[kind][x][s][b + 1] == 0) missing = {missing, $sformatf(" %s %s %0d,", xfer_name(x), side_name(s), b)};
+            end
+      if (missing != "") mismatch($sformatf("reset sweep: %s never reset in%s", kind_name(kind), missing));
+      else $display("bench: sweep %s reset in all %0d bins", kind_name(kind), count);
+    end
+  endfunction
+
+  task automatic run_reset();
+    boot(20, 24, pick(0, 31), 0);
+    void'(activate_soon(1, activate_soon(0, ring_next_edge + 31) + 32));
+    wait_decided();
+
+    // soft resets alone and together, rst_n alone and with both soft resets, each on every core cycle of the transfers
+    sweep_soft_alone();
+    sweep_soft_both();
+    sweep_chip_resets();
+    sweep_report();
 
     // a soft reset whose AFE port takes the first sync it can
     soft_reset_first_sync(0);
-    wait_frame(0, active_from[0] + 6);
-
-    // both soft resets at once, released one ring frame apart
-    ring_wait_idle();
-    begin
-      int fa = -1;
-      int fb = -1;
-      int id;
-      m = adc_frame[0] + 6;
-      for (tries = 0; tries < 24 && (fa < 0 || fb < 0); tries++) begin
-        release_a = afe_time(start_pred(0, m + tries / 8)) + (2 + 3 * (tries % 8)) * afe_period;
-        release_b = release_a + 32 * ring_period;
-        fa = taken_after_release(0, release_a, release_a + ring_period);
-        fb = taken_after_release(1, release_b, release_b + ring_period);
-      end
-      if (fa < 0 || fb < 0) plan_fault("no clean release found for both soft resets");
-      void'(plan_restart(0, release_a - 64 * ring_period, release_a));
-      void'(plan_restart(1, release_a - 32 * ring_period, release_b));
-      id = ring_issue(1'b1, side_addr(0, REG_CTRL), setting[0][REG_CTRL] | CTRL_SOFT_RESET, release_a - 64 * ring_period, 0);
-      id = ring_issue(1'b1, side_addr(1, REG_CTRL), setting[1][REG_CTRL] | CTRL_SOFT_RESET, 0.0, 0);
-      id = ring_issue(1'b1, side_addr(0, REG_CTRL), CTRL_ACTIVE, 0.0, 0);
-      id = ring_issue(1'b1, side_addr(1, REG_CTRL), CTRL_ACTIVE, 0.0, 0);
-      ring_wait(id);
-    end
-    wait_frame(0, active_from[0] + 5);
-    wait_frame(1, active_from[1] + 5);
-
-    // rst_n swept over the core cycles around the crossing of a symbol of side A
-    for (int k = -2; k <= 5 && !stopping; k++) begin
-      m = adc_frame[0] + 2;
-      chip_reset_at(afe_time(start_pred(0, m) + 29) + (k + 0.35) * core_period, 20, 24);
-      activate(0, CASE_ECHO, 0, first[0]);
-      activate(1, CASE_ECHO, 0, first[1]);
-      wait_frame(0, first[0] + 5);
-    end
+    finish_after(0, active_from[0], 8, 12);
+    finish_after(1, active_from[1], adc_frame[1] - active_from[1] + 4, 12);
+    drain();
+    read_side(0);
+    read_side(1);
 
     // READY of each side read just before its memory clear can end
     reset_ready_edge(0);
     reset_ready_edge(1);
-    activate(0, CASE_ECHO, 0, first[0]);
-    activate(1, CASE_ECHO, 0, first[1]);
-    wait_frame(0, first[0] + 5);
-
-    // rst_n while a soft reset is held
-    ring_wait_idle();
-    begin
-      realtime hold_at = afe_time(start_pred(0, adc_frame[0] + 4)) + 7 * afe_period;
-      int id;
-      drop_symbols_after(0, hold_at);
-      id = ring_issue(1'b1, side_addr(0, REG_CTRL), CTRL_ACTIVE | CTRL_SOFT_RESET, hold_at, 0);
-      ring_wait(id);
-      drop_symbols_after(1, $realtime + 2 * symbol_time);
-      chip_reset_at($realtime + 1.5 * symbol_time, 9, 17);
-    end
-    ring_read(side_addr(0, REG_CTRL));
-    activate(0, CASE_ECHO, 0, first[0]);
-    activate(1, CASE_ECHO, 0, first[1]);
-    finish_after(0, first[0], 8, 12);
-    finish_after(1, first[1], 8, 12);
-    drain();
-    read_side(0);
-    read_side(1);
     test_mode_reset();
     finish_ring();
   endtask
@@ -2564,6 +3213,19 @@ module tynset_tb;
       base_pass(s, 0.0);
       restart_variants(s);
       side_free[s] = 1'b0;
+      restarted_at[s] = 0.0;
+      decided_at[s] = 0.0;
+      decision_due[s] = 0.0;
+      option_cut[s] = 0;
+      option_base[s] = 0;
+      for (int k = 0; k <= CURRENT; k++) begin
+        option_first[s][k] = -1;
+        option_decided[s][k] = NEVER;
+        option_count[s][k] = 0;
+      end
+      for (int kind = 0; kind < SWEEP_KINDS; kind++)
+        for (int x = 0; x < XFERS; x++)
+          for (int b = 0; b < SWEEP_BINS; b++) sweep_hits[kind][x][s][b] = 0;
       accepted[s] = 0;
       first_t29[s] = 0.0;
       last_t29[s] = 0.0;
@@ -2591,7 +3253,8 @@ module tynset_tb;
 
   function automatic realtime run_limit_us(string name);
     case (name)
-      "echo", "reset": return 1500.0;
+      "reset": return 2500.0;
+      "echo": return 1500.0;
       "deact": return 1200.0;
       "idle", "impulse", "train": return 700.0;
       default: return 900.0;
