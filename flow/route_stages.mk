@@ -72,13 +72,20 @@ handoff: $(FINAL_GDS) views
 	@$(PYTHON) scripts/handoff.py --out $(HANDOFF_DIR) --commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown) \
 	  $(HANDOFF_VIEWS)
 
-# The package must refuse a missing view.
+# The package must refuse a missing view, and a fast timing view that
+# carries the slow corner's delays.
 handoff-fails:
 	@if $(PYTHON) scripts/handoff.py --out $(BUILD)/handoff_fault $(HANDOFF_VIEWS) $(VIEW_DIR)/tynset_chip_none.lib \
 	    > $(BUILD)/handoff_fault.log 2>&1; then \
 	  cat $(BUILD)/handoff_fault.log; echo "handoff-fails: a missing view passed"; exit 1; fi
 	@grep "FAIL" $(BUILD)/handoff_fault.log
 	@echo "handoff-fails: the package refused a missing view, as it must"
+	@if $(PYTHON) scripts/handoff.py --out $(BUILD)/handoff_fault \
+	    $(subst $(VIEW_DIR)/tynset_chip_fast.lib,$(VIEW_DIR)/tynset_chip_slow.lib=tynset_chip_fast.lib,$(HANDOFF_VIEWS)) \
+	    > $(BUILD)/handoff_fault_corner.log 2>&1; then \
+	  cat $(BUILD)/handoff_fault_corner.log; echo "handoff-fails: a fast view with slow delays passed"; exit 1; fi
+	@grep "FAIL .* corner order" $(BUILD)/handoff_fault_corner.log
+	@echo "handoff-fails: the package refused a fast view with the slow corner's delays, as it must"
 
 # IR maps of the power-virus run at one scale, full scale at the 1.6% limit
 # of the typical 1.2 V: the uniform grid of the first layouts before, the

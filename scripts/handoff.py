@@ -4,8 +4,12 @@
 import argparse
 import hashlib
 import os
+import re
 import shutil
 import sys
+
+# Corners of the timing views, fastest first
+CORNER_ORDER = ("fast", "typ", "slow")
 
 
 def sha256(path):
@@ -14,6 +18,71 @@ def sha256(path):
         for block in iter(lambda: handle.read(1 << 20), b""):
             digest.update(block)
     return digest.hexdigest()
+
+
+def output_delays(path):
+    """Smallest and largest clock-to-output delay of each output pin of a
+    Liberty view, from every value of its cell_rise and cell_fall tables."""
+    text = open(path).read()
+    delays = {}
+    for match in re.finditer(r'\bpin\s*\(\s*"?([^")\s]+)"?\s*\)\s*\{', text):
+        name = match.group(1)
+        # the pin's group ends at its matching brace
+        depth, end = 1, match.end()
+        while depth and end < len(text):
+            depth += {"{": 1, "}": -1}.get(text[end], 0)
+            end += 1
+        body = text[match.end():end]
+        if not re.search(r"direction\s*:\s*output\s*;", body):
+            continue
+        values = []
+        for table in re.finditer(r"\bcell_(?:rise|fall)\s*\([^)]*\)\s*\{(.*?)\}", body, re.S):
+            found = re.search(r"values\s*\((.*?)\)\s*;", table.group(1), re.S)
+            if not found:
+                raise ValueError(f"{path}: a delay table of pin {name} has no values")
+            values += [float(number) for number in re.findall(r"-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?", found.group(1))]
+        if values:
+            delays[name] = (min(values), max(values))
+    return delays
+
+
+def check_corner_order(pairs):
+    """Each corner's timing view must be timed at its own corner: every
+    output's clock-to-output delays must rise from the fast view through the
+    typical to the slow one. A fast view timed with the slow corner's delays
+    would hide hold misses at the top level. Gives the list of faults."""
+    views = {}
+    for source, name in pairs:
+        for corner in CORNER_ORDER:
+            if name.endswith(f"_{corner}.lib"):
+                views[corner] = source
+    if not views:
+        return []
+    faults = [f"no {corner} timing view" for corner in CORNER_ORDER if corner not in views]
+    if faults:
+        return faults
+    try:
+        delays = {corner: output_delays(views[corner]) for corner in CORNER_ORDER}
+    except (OSError, ValueError) as error:
+        return [str(error)]
+    pins = set(delays["slow"])
+    if not pins:
+        return [f"{views['slow']} gives no clock-to-output delay"]
+    for corner in CORNER_ORDER:
+        if set(delays[corner]) != pins:
+            faults.append(f"the {corner} view's timed outputs differ from the slow view's")
+    if faults:
+        return faults
+    for pin in sorted(pins):
+        for index, bound in ((0, "smallest"), (1, "largest")):
+            figures = [delays[corner][pin][index] for corner in CORNER_ORDER]
+            if not figures[0] < figures[1] < figures[2]:
+                faults.append(f"{pin}: {bound} clock-to-output delay fast {figures[0]:.3f}, typ {figures[1]:.3f}, "
+                              f"slow {figures[2]:.3f} does not rise from fast to slow")
+    if not faults:
+        print(f"handoff: clock-to-output delays of {len(pins)} outputs rise from the fast view through the typical "
+              f"to the slow one")
+    return faults
 
 
 def main():
@@ -38,6 +107,14 @@ def main():
         print(f"handoff: {line}")
     if missing:
         print(f"handoff: FAIL {len(missing)} of {len(pairs)} views missing or empty")
+        return 1
+
+    # each corner's timing view carries its own corner's delays
+    faults = check_corner_order(pairs)
+    for line in faults:
+        print(f"handoff: {line}")
+    if faults:
+        print(f"handoff: FAIL {len(faults)} faults in the corner order of the timing views")
         return 1
 
     # copy and record
