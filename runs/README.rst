@@ -169,3 +169,23 @@ design. A record of each run stands beside this table.
      - 0
      - 833,100
      - ``release.rst``
+   * - eighth whole run, reset sweep, rebuilt layout
+     - 493a943 layout, c2abef3 bench
+     - sign-off, PASS; every own check passed
+     - +0.926
+     - 0
+     - +0.120
+     - 0
+     - 0
+     - 833,096
+     - ``signoff.rst``
+   * - release 1.1 run, clean clone, release bars
+     - 3aeaa50
+     - sign-off, PASS; every own check passed
+     - +0.926
+     - 0
+     - +0.120
+     - 0
+     - 0
+     - 833,096
+     - ``release.rst``

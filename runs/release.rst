@@ -1,5 +1,102 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+The release run rebuilt the chip from a clean clone of commit 3aeaa50 into an
+empty build folder, with the command::
+
+   make signoff RELEASE=1 THREADS=4
+
+It ran synthesis, every layout stage with the repair on the routed database,
+the GDS and the views, then ``signoff run signoff/tynset.toml --release``,
+then every own check with its planted fault and the hand-off package. It
+started at 23:00 UTC on 23 December and ended at 00:58 UTC, about 118
+minutes in all, while other runs shared the machine; its log ends with no
+error from make. The commit titled "Release 1.1" (tag ``v1.1``) adds only
+documents, the layout picture and this record to 3aeaa50. Against release 1.0 it brings the
+reset sweep of the ``reset`` run, the register reset check, and the corner
+order check of the hand-off views; the RTL, constraints, sign-off
+configuration and layout scripts are those of release 1.0 (only the
+hand-off package's rule in ``flow/route_stages.mk`` changed), and the layout
+came out the same: the repair stage
+added the same 27 cells, and its ``final.def`` equals byte for byte the one
+that the eighth whole run (``signoff.rst``) signed off.
+
+Sign-off
+~~~~~~~~
+
+.. code-block:: none
+
+    PASS  bench        17 of 17 items passed, 146 s
+    PASS  slack        63 of 63 items passed, 217 s
+    PASS  coverage     3 of 3 items passed, 250 s
+    PASS  gatesim      24 of 24 items passed, 512 s
+    PASS  mutants      2 of 2 items passed, 810 s
+    PASS  rtl          7 of 7 items passed, 1092 s
+    PASS  lvs          21 of 21 items passed, 1744 s
+    PASS  drc          3 of 3 items passed, 1939 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS tynset: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every figure of release 1.0's table below stands: setup +0.926 ns (func and
+mbist) and +15.71 ns (shift) at the slow corner, hold +0.120 ns at the fast
+corner in every mode, 87.65 mW at the virus draw, IR drop 0.50% and 0.42%,
+833,096 um2 of standard cells at 52.9%, 41,143 logic cells and 42,946
+synthesized cells, coverage 99.05% and 97.95%, mutants 93% and 80%.
+
+Own checks
+~~~~~~~~~~
+
+.. code-block:: none
+
+    scan: PASS chain 0, 3368 bits arrive after exactly 3304 shifts
+    scan: PASS chain 1, 3369 bits arrive after exactly 3303 shifts
+    four_state: PASS 14 and 12 DAC frames, 9 and 7 valid decisions
+    reset_clear: PASS all 428 register signals known after the minimum rst_n with the clocks stopped
+    power: PASS idle 3.7400 mW is 7.08% of the power virus's 52.8452 mW, against at most 15%
+    utilization: PASS utilization 52.9% against at most 53%
+    gate_bist: PASS sides A and B of build/tynset/views/tynset_chip.v, March C- finds no fault in the six SRAMs
+    gate_bist: PASS RTL, each of the 24 held read bits sets exactly its own SRAM's fail bit, and the clean runs pass
+    gate_bist: PASS build/tynset/views/tynset_chip.v, each of the 24 held read bits sets exactly its own SRAM's fail bit, and the clean runs pass
+    idle_clocks: PASS RTL, each side's gated clocks stop while it is inactive and run while it is active
+    idle_clocks: PASS build/tynset/views/tynset_chip.v, each side's gated clocks stop while it is inactive and run while it is active
+    clock_skew: PASS
+    scan-shift: failed on the planted fault, as it must
+    four-state: failed on the planted fault, as it must
+    reset-clear: failed on the planted fault, as it must
+    idle-power: failed on the planted fault, as it must
+    utilization: failed on the planted fault, as it must
+    gate-bist: failed on the planted fault, as it must
+    bist-faults-rtl: failed on the planted fault, as it must
+    bist-faults: failed on the planted fault, as it must
+    idle-clocks-rtl: failed on the planted fault, as it must
+    idle-clocks: failed on the planted fault, as it must
+    clock-skew: failed on the planted fault, as it must
+    check-floorplan-fails: the check failed both wrong floorplans, as it must
+    model: 66 passed, 0 failed
+    handoff: clock-to-output delays of 10 outputs rise from the fast view through the typical to the slow one
+    handoff: PASS 12 views in build/handoff, listed in MANIFEST.txt
+    handoff-fails: the package refused a missing view, as it must
+    handoff-fails: the package refused a fast view with the slow corner's delays, as it must
+
+Skipped or unchecked
+~~~~~~~~~~~~~~~~~~~~
+
+- The release bars leave out the kit's extra DRC rules; the eighth whole run
+  ran them on the same ``final.def`` and passed.
+- The sign-off RTL comparison left 622 of 21,423 compare points on 20,000
+  random cycles rather than a proof, as in release 1.0.
+- The points of release 1.0's list below on pad-rule markers, antennas at
+  the pads, power, IR and delay-free gate simulation stand.
+- The reset sweep's weaknesses, the echo step assertion that fires from one
+  random start, and the bench's run time over the sign-off's 40 s guidance
+  under load are listed in ``README.rst``.
+
 Release 1.0
-===========
+-----------
 
 The release run rebuilt the chip from a clean clone of commit b01f418 into an
 empty build folder, with the command::
@@ -10,10 +107,10 @@ It ran synthesis, every layout stage with the repair on the routed database,
 the GDS and the views, then ``signoff run signoff/tynset.toml --release``,
 then every own check with its planted fault and the hand-off package. It
 started at 19:27 UTC and ended at 21:05 UTC, 98 minutes in all. The
-commit tagged ``v1.0`` adds only documents and this record to b01f418.
+commit bbae4fd (tag ``v1.0``) adds only documents and this record to b01f418.
 
 Sign-off
---------
+~~~~~~~~
 
 .. code-block:: none
 
@@ -57,7 +154,7 @@ added the same 27 cells, and every recorded figure lay within its 2%.
      - 99.1%, 98.0%; 93%, 80%
 
 Own checks
-----------
+~~~~~~~~~~
 
 .. code-block:: none
 
@@ -97,7 +194,7 @@ hand-off package took its 12 views and refused a missing one:
     release: make signoff RELEASE=1 exit 0 after 5908 s
 
 Skipped or unchecked
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 - The release bars leave out the kit's extra DRC rules for a design of over
   10,000 cells. The seventh whole run, on the same grid with the earlier hold

@@ -323,3 +323,46 @@ chain member to the next in ``func``, where scan_en is held at 0 but the
 path is still timed, and the settings word from the ring's register into a
 side's settings in ``shift``, where every clock runs at 40 ns from one tester
 clock. Each got one delay cell, which left it at the margin.
+
+Eighth run: reset sweep, on a rebuilt layout
+--------------------------------------------
+
+The build folder was empty at the start, so ``make layout-final THREADS=8``
+rebuilt the chip from commit 493a943 (the flow of release 1.0): synthesis
+gave the same 42,946 cells, the repair stage added the same 27 cells, and
+the views read +0.926 ns setup and +0.120 ns hold as before. The whole run
+(``make signoff``) then took the testbench with the reset sweep, committed
+as c2abef3, from the working tree:
+
+.. code-block:: none
+
+    PASS  bench        17 of 17 items passed, 174 s
+            note: the runs took 54 s in all; over 40 s makes gatesim and mutants slow
+    PASS  coverage     3 of 3 items passed, 236 s
+    PASS  gatesim      24 of 24 items passed, 521 s
+    PASS  mutants      2 of 2 items passed, 839 s
+            note: survivor 15 (all): rtl/tynset_afe_port.sv:71: u_core.u_side_a.u_afe_port.sym_r0 is never reset
+            note: survivor 27 (all): rtl/tynset_coef_ram.sv:88: u_core.u_side_b.u_coef1.read_data is never reset
+    PASS  lvs          21 of 21 items passed, 1736 s
+    PASS  drc          3 of 3 items passed, 4565 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS tynset: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every recorded figure lay within its 2% of ``signoff.csv``. Coverage was
+99.05% of lines and 97.95% of branches, and the mutants caught 28 of 30
+(93%) and 16 of 20 in control logic (80%). The sign-off version of this run
+drew a mutant set that differs from the earlier runs' (``tb/README.rst``,
+Surviving mutants). The twelve bench runs took 54 s while the run's other
+groups shared the machine, against 42.6 s in the sixth run, above the 40 s
+that the sign-off asks all runs to stay under together, since gate
+simulation and mutants repeat them. Built as the sign-off builds them and
+run one after another on a nearly idle machine (load 1.3), the twelve took
+34.2 s, the ``reset`` run 10.9 s of it, against 27.4 s for all twelve alone
+in the sixth run. DRC with the kit's extra rules took 76 minutes.
+
+The project's own checks then passed on the same layout, the new register
+reset check among them (428 register signals known), and each failed on
+its planted fault; the hand-off package took its 12 views, found the
+clock-to-output delays of the 10 outputs rising from the fast view to the
+slow one, and refused both a missing view and the slow view packed as the
+fast one.
