@@ -202,6 +202,53 @@ proc find_sram {side wrapper} {
     return [lindex $found 0]
 }
 
+# Outlines of the placement regions, from the placed SRAMs and the core.
+# A lane region is the channel below or above coefficient SRAM 0 and a
+# strip along the history SRAM's pins. The serial ports take the north-east
+# corner beside side A's history SRAM, the test logic the south-west
+# corner, which mirrors it. The middle band lies between the two rows
+# across the channels, over the whole core width.
+proc region_outlines {} {
+    set core [[ord::get_db_block] getCoreArea]
+    set core_x0 [microns [$core xMin]]
+    set core_y0 [microns [$core yMin]]
+    set core_x1 [microns [$core xMax]]
+    set core_y1 [microns [$core yMax]]
+    foreach side {a b} {
+        foreach wrapper {u_coef0 u_coef1 u_hist} {
+            set box [[find_sram $side $wrapper] getBBox]
+            set edges($side,$wrapper) [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {microns $value}]
+        }
+    }
+    lassign $edges(a,u_coef0) - a_edge_y
+    lassign $edges(a,u_coef1) - a_across_y - a_across_top
+    lassign $edges(a,u_hist) a_hist_x - a_hist_right
+    lassign $edges(b,u_coef0) b_coef_x - - b_edge_top
+    lassign $edges(b,u_coef1) - b_across_y - b_across_top
+    lassign $edges(b,u_hist) b_hist_x
+
+    set halo $::macro_halo
+    set a_channel_low [expr {$a_across_top + $halo}]
+    set a_channel_high [expr {$a_edge_y - $halo}]
+    set b_channel_low [expr {$b_edge_top + $halo}]
+    set b_channel_high [expr {$b_across_y - $halo}]
+    dict create \
+        lanes_a [list \
+            [list $core_x0 $a_channel_low [expr {$a_hist_x - $halo}] $a_channel_high] \
+            [list [expr {$a_hist_x - $halo}] [expr {$a_channel_high - $::hist_strip_height}] \
+                  $a_hist_right $a_channel_high]] \
+        lanes_b [list \
+            [list [expr {$b_coef_x - $halo}] $b_channel_low $core_x1 $b_channel_high] \
+            [list $b_hist_x $b_channel_low \
+                  [expr {$b_coef_x - $halo}] [expr {$b_channel_low + $::hist_strip_height}]]] \
+        serial_ports [list \
+            [list [expr {$a_hist_right + $halo}] [expr {$a_edge_y - $halo}] $core_x1 $core_y1]] \
+        test_corner [list \
+            [list $core_x0 $core_y0 [expr {$b_hist_x - $halo}] [expr {$b_edge_top + $halo}]]] \
+        middle_band [list \
+            [list $core_x0 [expr {$b_across_top + $halo}] $core_x1 [expr {$a_across_y - $halo}]]]
+}
+
 # Lane channel height between the macros of one band, from the larger
 # side's lane logic at the channel's target density.
 proc lane_channel_height {channel_width} {

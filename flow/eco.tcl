@@ -7,6 +7,17 @@ read_kit {slow fast}
 read_db $results_dir/9_route.odb
 set block [ord::get_db_block]
 set spef_dir $results_dir/eco
+
+# Hold the decap cells
+# They stay where they are on the routed database, since a move would put
+# their Metal1 next to wires that were routed beside another cell.
+set decaps {}
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_decap* [[$inst getMaster] getName]]} {
+        $inst setPlacementStatus FIRM
+        lappend decaps $inst
+    }
+}
 set report_dir $results_dir/reports
 set eco_modes [list \
     func $sdc_func \
@@ -128,6 +139,36 @@ for {set round 1} {$round <= 3} {incr round} {
 if {[llength $hold_skipped] > 0} {
     stage_message "hold: [llength $hold_skipped] endpoints left under the margin for want of setup room: [lrange $hold_skipped 0 9]"
 }
+
+# Make room for the new and resized cells
+# Decap cells that lie where a new or resized cell stands, or within its
+# own width beside it, give way.
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name] || [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+    }
+}
+set decaps_removed 0
+foreach inst $changed {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - [$box getDX]}]
+    set x1 [expr {[$box xMax] + [$box getDX]}]
+    set kept {}
+    foreach decap $decaps {
+        set other [$decap getBBox]
+        if {[$other xMax] <= $x0 || [$other xMin] >= $x1 || [$other yMax] <= [$box yMin] || [$other yMin] >= [$box yMax]} {
+            lappend kept $decap
+            continue
+        }
+        dict unset cells_before [$decap getName]
+        odb::dbInst_destroy $decap
+        incr decaps_removed
+    }
+    set decaps $kept
+}
+stage_message "$decaps_removed decap cells removed to make room for the repair"
 
 # Legalize only the new and resized cells
 set locked {}

@@ -9,8 +9,8 @@ set block [ord::get_db_block]
 file mkdir $results_dir/reports
 
 # Fill the rows
-# Decap cells stay out, since placed after routing they can break the
-# Metal1 spacing to the wires.
+# Only fill cells go in here. Decap cells placed after routing can break
+# the Metal1 spacing to the wires, so the decap stage places them before.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 connect_supplies
 check_supply_pins

@@ -68,31 +68,9 @@ foreach inst [macro_instances] {
 check_macros
 
 # Outline the regions
-# A lane region is the channel below or above coefficient SRAM 0 and a
-# strip along the history SRAM's pins. The serial ports take the north-east
-# corner beside side A's history SRAM, the test logic the south-west
-# corner, which mirrors it.
-set a_channel_low [expr {$a_across_y + $sram_height + $macro_halo}]
-set a_channel_high [expr {$a_edge_y - $macro_halo}]
-set a_hist_right [expr {$a_hist_x + $hist_width}]
-set b_channel_low [expr {$b_edge_y + $sram_height + $macro_halo}]
-set b_channel_high [expr {$b_across_y - $macro_halo}]
-set middle_low [expr {$b_across_y + $sram_height + $macro_halo}]
-set middle_high [expr {$a_across_y - $macro_halo}]
-
-set region_boxes [dict create \
-    lanes_a [list \
-        [list $core_x0 $a_channel_low [expr {$a_hist_x - $macro_halo}] $a_channel_high] \
-        [list [expr {$a_hist_x - $macro_halo}] [expr {$a_channel_high - $hist_strip_height}] \
-              $a_hist_right $a_channel_high]] \
-    lanes_b [list \
-        [list [expr {$b_coef_x - $macro_halo}] $b_channel_low $core_x1 $b_channel_high] \
-        [list $b_hist_x $b_channel_low \
-              [expr {$b_coef_x - $macro_halo}] [expr {$b_channel_low + $hist_strip_height}]]] \
-    serial_ports [list \
-        [list [expr {$a_hist_right + $macro_halo}] [expr {$a_edge_y - $macro_halo}] $core_x1 $core_y1]] \
-    test_corner [list \
-        [list $core_x0 $core_y0 [expr {$b_hist_x - $macro_halo}] [expr {$b_edge_y + $sram_height + $macro_halo}]]]]
+set region_boxes [region_outlines]
+lassign [lindex [dict get $region_boxes middle_band] 0] - middle_low - middle_high
+dict unset region_boxes middle_band
 
 # Size the middle region
 # Its cells get a box at the centre of the middle band, as tall as the band

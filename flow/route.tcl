@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] common.tcl]
 # Read the kit at both corners
 set_thread_count [setting_from_env ROUTE_THREADS 8]
 read_kit {slow fast}
-read_db $results_dir/8_cts.odb
+read_db $results_dir/8_decap.odb
 set block [ord::get_db_block]
 
 # Read each mode behind the built tree

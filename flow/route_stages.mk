@@ -9,9 +9,10 @@ CORNER_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/tynset_chip_$(corne
 DESIGN_VIEWS := $(VIEW_DIR)/tynset_chip.lef
 ROUTE_SDC_FILES := $(SDC_FILES) constraints/tynset_common.tcl
 
-.PHONY: cts route eco finish gds views layout-final
+.PHONY: cts decap route eco finish gds views layout-final
 
 cts: $(LAYOUT_DIR)/8_cts.odb
+decap: $(LAYOUT_DIR)/8_decap.odb
 route: $(LAYOUT_DIR)/9_route.odb
 eco: $(LAYOUT_DIR)/9_eco.odb $(LAYOUT_DIR)/reports/eco_after.rpt
 finish: $(LAYOUT_DIR)/final.odb
@@ -22,7 +23,10 @@ layout-final: gds views
 $(LAYOUT_DIR)/8_cts.odb: $(LAYOUT_DIR)/7_place.odb flow/cts.tcl $(ROUTE_SDC_FILES) $(LAYOUT_SETTINGS)
 	$(call layout_stage,cts,CTS_THREADS=4)
 
-$(LAYOUT_DIR)/9_route.odb: $(LAYOUT_DIR)/8_cts.odb flow/route.tcl $(ROUTE_SDC_FILES) $(LAYOUT_SETTINGS)
+$(LAYOUT_DIR)/8_decap.odb: $(LAYOUT_DIR)/8_cts.odb flow/decap.tcl $(LAYOUT_SETTINGS)
+	$(call layout_stage,decap,DECAP_THREADS=4)
+
+$(LAYOUT_DIR)/9_route.odb: $(LAYOUT_DIR)/8_decap.odb flow/route.tcl $(ROUTE_SDC_FILES) $(LAYOUT_SETTINGS)
 	$(call layout_stage,route,ROUTE_THREADS=8)
 
 # The repair on the routed database times it with parasitics that the open

@@ -176,3 +176,13 @@ set place_timing_driven [setting_from_env PLACE_TIMING_DRIVEN 1]
 set reset_tree_least_loads 64
 set reset_tree_fanout 8
 set reset_tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# Decoupling
+# Each cell's capacitance is the typical corner's, from its own simulation
+# (make decap-capacitance). The need of each zone is the added decap of the
+# decoupling plan in the specification, in nF, and the zones are filled in
+# this order, the rest of the core last.
+set decap_cells {sg13g2_decap_8 35.47e-15 sg13g2_decap_4 17.92e-15}
+set decap_need {lanes_a 0.732 lanes_b 0.751 middle_band 1.972 serial_ports 0.007 test_corner 0.002 core 1.465}
+set decap_room_sites 8
+set decap_room_spacing 30.0

@@ -37,7 +37,7 @@ read_def $results_dir/final.def
 if {$corner eq ""} {
     # Write the abstract and the netlist
     write_abstract_lef -bloat_occupied_layers $view_dir/tynset_chip.lef
-    write_verilog -remove_cells [concat $physical_only_cells sg13g2_fill_*] $view_dir/tynset_chip.v
+    write_verilog -remove_cells [concat $physical_only_cells sg13g2_fill_* sg13g2_decap_*] $view_dir/tynset_chip.v
 
     # Write the constraints of each mode
     foreach {mode sdc} $mode_files {

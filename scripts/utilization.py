@@ -176,6 +176,7 @@ def main():
     macro_area = 0.0
     cells = 0
     macros = 0
+    spacers = {"fill": [0, 0.0], "decap": [0, 0.0]}
     unknown = set()
     unplaced = 0
     for name, master, status in components:
@@ -185,7 +186,12 @@ def main():
             continue
         kind = entry["class"] or ""
         area = entry["size"][0] * entry["size"][1]
-        if kind.startswith("CORE") and kind != "CORE SPACER":
+        if kind == "CORE SPACER":
+            spacer = spacers["decap" if "decap" in master else "fill"]
+            spacer[0] += 1
+            spacer[1] += area
+            continue
+        if kind.startswith("CORE"):
             cell_area += area
             cells += 1
         elif kind.startswith("BLOCK"):
@@ -198,8 +204,10 @@ def main():
     if unknown:
         give_up(f"{len(unknown)} masters are in no LEF, such as {sorted(unknown)[0]}")
     print(f"utilization: core {core_width:.2f} x {core_height:.2f} um, {core_area:.0f} um2")
-    print(f"utilization: {cells} standard cells of {cell_area:.0f} um2, {macros} macros of {macro_area:.0f} um2"
-          " (fill and decap cells left out)")
+    print(f"utilization: {cells} standard cells of {cell_area:.0f} um2 (logic, clock tree, repair, tie and"
+          f" antenna cells), {macros} macros of {macro_area:.0f} um2")
+    print(f"utilization: left out as physical-only, {spacers['decap'][0]} decap cells of {spacers['decap'][1]:.0f} um2"
+          f" and {spacers['fill'][0]} fill cells of {spacers['fill'][1]:.0f} um2")
 
     # Judge
     verdict(unplaced == 0, f"{unplaced} cells or macros unplaced")
