@@ -16,15 +16,23 @@ IDLE_POWER = LAYOUT_DIR=$(LAYOUT_DIR) OPENROAD=$(OPENROAD) $(CHECK_LIBS) scripts
 UTILIZATION = python3 scripts/utilization.py $(CHECK_DEF) $(foreach lef,$(LEFS),--lef $(lef))
 CLOCK_SKEW = OPENROAD=$(OPENROAD) THREADS=$(THREADS) LAYOUT_DIR=$(LAYOUT_DIR) scripts/clock_skew.sh --def $(FINAL_DEF)
 
+# The supply currents are those of the last sign-off run's IR check, and are
+# matched to the sign-off's own copy of the layout, which stays as it was
+# solved when the layout is rebuilt.
+IR_DIR ?= $(BUILD)/signoff/tynset/ir
+IR_DEF ?= $(firstword $(wildcard $(BUILD)/signoff/tynset/layout/final.def) $(FINAL_DEF))
+CURRENT_DENSITY = python3 scripts/current_density.py --ir $(IR_DIR) --def $(IR_DEF) $(foreach lef,$(LEFS),--lef $(lef))
+
 .PHONY: checks checks-fail scan-shift scan-shift-fails four-state four-state-fails \
         idle-power idle-power-fails utilization utilization-fails gate-bist gate-bist-fails \
         bist-faults bist-faults-fails idle-clocks idle-clocks-fails clock-skew clock-skew-fails \
-        reset-clear reset-clear-fails
+        reset-clear reset-clear-fails current-density current-density-fails
 
-checks: scan-shift four-state reset-clear idle-power utilization gate-bist bist-faults idle-clocks clock-skew
+checks: scan-shift four-state reset-clear idle-power utilization gate-bist bist-faults idle-clocks clock-skew \
+        current-density decap-capacitance
 
 checks-fail: scan-shift-fails four-state-fails reset-clear-fails idle-power-fails utilization-fails gate-bist-fails \
-             bist-faults-fails idle-clocks-fails clock-skew-fails
+             bist-faults-fails idle-clocks-fails clock-skew-fails current-density-fails decap-capacitance-fails
 
 scan-shift:
 	@$(SCAN_SHIFT) --dir $(CHECK_DIR)/scan
@@ -54,6 +62,9 @@ idle-clocks:
 
 clock-skew:
 	@$(CLOCK_SKEW) --dir $(CHECK_DIR)/clock_skew
+
+current-density:
+	@$(CURRENT_DENSITY) --dir $(CHECK_DIR)/current_density
 
 # Each check must fail on its own planted fault, and on its verdict rather
 # than for want of an input: $(1) is the check, $(2) its command and $(3)
@@ -95,3 +106,27 @@ idle-clocks-fails:
 
 clock-skew-fails:
 	$(call must_fail,clock-skew,$(CLOCK_SKEW) --dir $(CHECK_DIR)/clock_skew_fault,^clock_skew: FAIL .*side A gated core skew)
+
+current-density-fails:
+	$(call must_fail,current-density,$(CURRENT_DENSITY) --dir $(CHECK_DIR)/current_density_fault,^current_density: FAIL Metal1 on V(DD|SS): .* at 1.25 times the virus draw)
+
+# Decoupling figures
+# The plan reads the per-instance power of the last sign-off run's virus
+# workload, the layout that it ran on and the cell capacitance.
+DECAP_CAPACITANCE = python3 scripts/decap_capacitance.py
+DECAP_POWER ?= $(BUILD)/signoff/tynset/power/instances.tsv
+
+.PHONY: decap-capacitance decap-capacitance-fails decap-plan
+
+decap-capacitance:
+	@$(DECAP_CAPACITANCE) --dir $(CHECK_DIR)/decap_capacitance
+
+decap-capacitance-fails:
+	$(call must_fail,decap-capacitance,$(DECAP_CAPACITANCE) --dir $(CHECK_DIR)/decap_capacitance_fault,^decap_capacitance: FAIL sg13g2_fill_8 gives no supply capacitance)
+
+decap-plan:
+	@mkdir -p $(CHECK_DIR)
+	@RESULTS_DIR=$(LAYOUT_DIR) DECAP_POWER=$(DECAP_POWER) DECAP_PLAN=$(CHECK_DIR)/decap_plan.rpt \
+	  $(PNR_RUN) scripts/decap_plan.tcl > $(CHECK_DIR)/decap_plan.log 2>&1 \
+	  || { tail -20 $(CHECK_DIR)/decap_plan.log; exit 1; }
+	@cat $(CHECK_DIR)/decap_plan.rpt
