@@ -7,8 +7,9 @@ budgets. Each row gives a fault shown by a failing case, the fix now in the
 specification or the interface, and the bench run or layout run that covers
 it. Rows R1 to R9 come from the review of the first plan, rows E1 to E5
 from the review of the revised plan, rows M1 and M2 from the reference
-model's runs, and rows H1 to H9 from the review of the routed layout and its
-tests before hand-off. Severity is high where the chip would
+model's runs, rows H1 to H9 from the review of the routed layout and its
+tests before hand-off, and rows H10 and H11 from the review of the supply
+before release 1.2. Severity is high where the chip would
 fail in normal use, medium where a mode, a corner case or the layout would
 fail, and low where only a sign-off check would.
 
@@ -268,3 +269,25 @@ fail, and low where only a sign-off check would.
      - The slow and fast views are extracted with maximum and minimum RC,
        and an empty pattern stops the macro stage.
      - ``make handoff``, and the macro stage
+   * - H10
+     - The core had no decoupling beyond the cells' own. The fill stage
+       put only fill cells into the 47% of the core that the logic leaves
+       free, while a virus cycle draws 318 pC and all four echo lanes switch
+       every cycle beside the SRAMs.
+     - medium
+     - The specification derives a decoupling plan per zone (*Decoupling*),
+       and a decap stage after the clock tree fills the free rows, lane
+       channels first. 2.55 nF fits against 4.93 nF needed for a 60 mV
+       droop, so the droop of a virus cycle is estimated at about 109 mV.
+       The shortfall is open and listed.
+     - ``flow/decap.tcl`` (``reports/decap.rpt``), ``make decap-plan``,
+       ``runs/decap.rst``
+   * - H11
+     - Current density was never checked on the grid, neither on rails,
+       straps and via stacks nor at the ring joins, the 18 strap ends held
+       short of the ring and the supply pads.
+     - medium
+     - An own check compares every resistor of the solved grid with the
+       kit's limit for its layer or cut at 1.25 times the virus draw. The
+       short strap ends carry little, so they stay short.
+     - ``make current-density``, ``runs/decap.rst``

@@ -968,6 +968,164 @@ The hot spots are then cleared by local straps and via stacks, placed between
 the pin groups of the macro edge to keep the Metal5 tracks of the pin escapes
 and lane buses free. The IR map after this work is kept beside the first.
 
+Decoupling
+----------
+
+Every core cycle the standard cells draw their charge from the supply in a
+burst after the clock edge. The bond wires and the package cannot deliver it
+within one 7.27 ns cycle, so the plan takes the whole cycle's charge from
+capacitance on the die. Decap cells (``sg13g2_decap_8`` and
+``sg13g2_decap_4``) fill the free rows of the core for this. Every figure
+in this section is an estimate from a static model. No dynamic analysis of
+the supply was run.
+
+The droop budget is 60 mV (5% of 1.2 V) within one cycle. Timing is signed
+off at the slow corner's 1.08 V, 10% below nominal. Of that 10%, the static
+drop takes 2% at its limit, and the board supply is given 3%, which the
+requirements leave open and the integration notes state as a condition of
+use. The remaining 5% is the droop budget.
+
+The charge comes from the per-instance power of the release 1.1 sign-off
+run at the virus draw, with standard cells drawing 52.51 mW of the 87.65 mW
+(SRAMs 34.25 mW, pads 0.89 mW). One cycle's charge is P / (V f), 318 pC in
+all. Each cell counts in the zone that holds its centre. The zones are the
+placement regions of the floorplan, with the middle band taken over the
+whole core width between the two rows across the lane channels, and the
+rest of the core. ``make decap-plan`` writes the table below
+(``scripts/decap_plan.tcl``).
+
+.. list-table:: Decoupling plan at the virus draw
+   :header-rows: 1
+
+   * - zone
+     - standard cells
+     - power
+     - charge per cycle
+     - capacitance for 60 mV
+     - held logic
+     - decap needed
+   * - side A lane channel (``lanes_a``)
+     - 7,491
+     - 7.75 mW
+     - 47.0 pC
+     - 0.783 nF
+     - 0.051 nF
+     - 0.732 nF
+   * - side B lane channel (``lanes_b``)
+     - 8,039
+     - 7.96 mW
+     - 48.2 pC
+     - 0.804 nF
+     - 0.053 nF
+     - 0.751 nF
+   * - middle band (``middle_band``)
+     - 19,173
+     - 21.01 mW
+     - 127.3 pC
+     - 2.122 nF
+     - 0.150 nF
+     - 1.972 nF
+   * - serial ports (``serial_ports``)
+     - 818
+     - 0.13 mW
+     - 0.8 pC
+     - 0.013 nF
+     - 0.007 nF
+     - 0.007 nF
+   * - test corner (``test_corner``)
+     - 34
+     - 0.02 mW
+     - 0.1 pC
+     - 0.002 nF
+     - 0.000 nF
+     - 0.002 nF
+   * - rest of the core (``core``)
+     - 15,321
+     - 15.64 mW
+     - 94.8 pC
+     - 1.580 nF
+     - 0.115 nF
+     - 1.465 nF
+   * - all
+     - 50,876
+     - 52.51 mW
+     - 318.2 pC
+     - 5.304 nF
+     - 0.375 nF
+     - 4.929 nF
+
+The cells that do not switch in a cycle decouple the supply through their
+own devices. The kit gives no figure for this. The cell Liberty files and
+datasheets have no supply capacitance, and the cell netlists have no well or
+junction diodes, so the n-well capacitance is missing from any simulation
+of them. ``make decap-capacitance`` simulates the kit's netlists of four
+logic cells held still with the kit's typical models (1.2 V, 25 C, small
+signal at 137.5 MHz) and gets 0.41 to 0.73 fF per um2 of cell area. The plan
+takes 0.45 fF per um2, the flop's and the inverter's figure, over every
+standard cell, since few of them switch in any one cycle. Three sources are
+not counted: the SRAMs' supply capacitance, which their Liberty, LEF and
+datasheet do not give; the n-well capacitance; and the wires of nets that
+hold their level (322 pF of signal wire in all at the typical corner, of
+which an unknown share lies between the rails). They are margin.
+
+The same simulation gives the decap cells. ``sg13g2_decap_8`` has an NMOS of
+0.84 by 1.0 um and a PMOS of 2.0 by 1.0 um, 2.84 um2 of gate, and gives
+35.5 fF, 74% of its oxide capacitance. ``sg13g2_decap_4`` is half of it and
+gives 17.9 fF. Their leakage is 0.80 nW and 0.40 nW, as the Liberty file
+gives.
+
+A stage of its own places the decap cells after the clock tree and before
+routing (``flow/decap.tcl``). It fills the zones in the order of the table,
+each from the rows nearest the SRAM pin edges, where the lanes draw most
+and the grid's lower layers stop. Along each row it leaves a room of eight
+sites free at least every 30 um, so that the repair cells of routing and of
+the repair on the routed database find sites next to the cells that they
+serve. The repair on the routed database removes a decap cell where a new
+or resized cell needs its site, and says how many. Fill cells take what is
+left at the end. Decap cells are physical-only, like fill cells, so the core
+utilization counts neither, and their leakage counts in every power figure.
+
+The decap that fits falls short of the need. The layout holds 76,229 decap
+cells (67,541 ``sg13g2_decap_8`` and 8,688 ``sg13g2_decap_4``) with 2.55 nF,
+52% of the 4.93 nF needed. In the lane channels, where the need is densest,
+only 24% to 26% fits, and the serial ports and the test corner hold far more
+than their own need. Filled to the last site without the rooms, the rows
+would hold 2.76 nF. With the held logic, 2.93 nF decouples the 318 pC of a
+virus cycle, which is about 109 mV (9%) of droop if the whole core shares
+the charge, against the 60 mV budget. A larger figure needs capacitance
+outside the rows, such as MIM capacitors above the SRAMs, which this design
+does not have. ``flow/decap.tcl`` writes the placement against the plan into
+``build/tynset/reports/decap.rpt``.
+
+Current density
+---------------
+
+The kit's technology LEF gives the average current that each layer may
+carry, per um of width on a metal layer and per cut on a via layer (1 mA/um
+on Metal1, 2 mA/um on Metal2 to Metal5, 15 and 16 mA/um on TopMetal1 and
+TopMetal2, 0.4 mA per cut on Via1 to Via4, 1.4 and 10 mA on TopVia1 and
+TopVia2). The kit's process specification gives the same figures, for 11
+years of use at 105 C. Every rail, strap, via array, ring segment, ring join
+and pad connection must stay within its limit at 1.25 times the virus draw,
+the draw at which the IR limit is set. ``make current-density`` takes the
+current of every resistor of the grid that the sign-off's IR check solved,
+assigns it to the drawn wire, via array or pin, and compares it with the
+limit. A via array that the solver joins by several resistors shares its
+cuts equally among them. The metal inside the pad cells is not part of the
+solved grid and is not checked.
+
+On the final grid the worst place is a Metal1 pin finger of a cell beside a
+rail, at 61% of the limit at 1.25 times the virus draw. The solver joins the
+shapes of a cell's supply pin into one node, so some rail current passes
+through the 0.26 um finger, and the check counts it at the finger's width.
+Every other layer and cut stays under 12%. The 18 TopMetal2 strap ends that
+stay short of the ring where the pads' joins cross it carry 0.12 to 0.43 mA
+in their last span, while the ends beside them carry 0.77 to 2.26 mA on to
+the ring at 6% of TopMetal2's limit at most. The short ends are therefore
+kept. The kit gives no current rating for the supply pads, so the pads'
+currents are given in the integration notes but not judged.
+
+
 Idle power and clock gating
 ---------------------------
 
@@ -1181,6 +1339,12 @@ targets below, which the project's own scripts check. A miss stands in
      - 53% at RTL freeze, which fixes the outline
    * - standard-cell power with both sides inactive
      - at most 15% of the power-virus figure
+   * - decoupling (`Decoupling`_), an estimate
+     - each zone's decap need of the plan, 4.93 nF in all
+   * - current density of every supply wire, via array and pad connection
+       (`Current density`_)
+     - at most the kit's limit for its layer or cut at 1.25 times the
+       power-virus draw
    * - scan chain balance
      - shorter chain at least 95% of the longer
    * - scan shift simulation

@@ -189,3 +189,23 @@ design. A record of each run stands beside this table.
      - 0
      - 833,096
      - ``release.rst``
+   * - decap trial on the release 1.1 clock tree
+     - ca8a020 (working tree)
+     - finished layout, GDS, the kit's Metal1 rules
+     - +0.917
+     - 0
+     - +0.120
+     - 0
+     - 0 (Metal1)
+     - 832,795
+     - ``decap.rst``
+   * - ninth whole run, decap cells, record renewed
+     - 149f615
+     - sign-off, PASS; every own check passed
+     - +0.917
+     - 0
+     - +0.120
+     - 0
+     - 0
+     - 832,795
+     - ``signoff.rst``, ``decap.rst``

@@ -366,3 +366,47 @@ its planted fault; the hand-off package took its 12 views, found the
 clock-to-output delays of the 10 outputs rising from the fast view to the
 slow one, and refused both a missing view and the slow view packed as the
 fast one.
+
+Ninth run: decap cells, record renewed
+--------------------------------------
+
+The decap stage and the current density check were added to the flow
+(commits ca8a020 and 149f615). ``make layout-final THREADS=8`` rebuilt the
+layout from the floorplan on, since the settings had changed: the stages up
+to the clock tree gave the same databases as before, the decap stage placed
+76,269 cells, and the repair on the routed database removed 40 of them for
+its 24 new and 2 resized cells. ``make signoff RECORD=1`` then ran the whole
+sign-off and renewed ``signoff.csv``:
+
+.. code-block:: none
+
+    PASS  bench        17 of 17 items passed, 160 s
+            note: the runs took 53 s in all; over 40 s makes gatesim and mutants slow
+    PASS  slack        63 of 63 items passed, 209 s
+    PASS  gatesim      24 of 24 items passed, 520 s
+    PASS  power        5 of 5 items passed, 761 s
+    PASS  mutants      2 of 2 items passed, 804 s
+    PASS  ir           2 of 2 items passed, 1020 s
+    PASS  routing      5 of 5 items passed, 1614 s
+    PASS  lvs          21 of 21 items passed, 1825 s
+    PASS  drc          3 of 3 items passed, 4229 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS tynset: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Setup is +0.917 ns in ``func`` and ``mbist`` and +15.58 ns in ``shift`` at
+the slow corner, hold +0.120 ns at the fast corner in every mode. The virus
+draw rose by the decap cells' leakage, 0.057 mW, to 87.71 mW. The static
+drop fell to 5.84 mV on ``VDD`` and 4.90 mV on ``VSS``, because the decap
+cells' Metal1 supply pins lie beside the rails and the solver counts them as
+part of the grid. The standard-cell area, which counts no decap or fill
+cell, is 832,795 um2 (52.9% with the macros). Coverage, the mutants and
+their survivors are those of the eighth run, and DRC with the kit's extra
+rules took 70 minutes with no marker.
+
+The project's own checks then passed on the same layout and each failed on
+its planted fault. Two are new: ``make current-density`` found the worst
+place at 60.6% of its limit at 1.25 times the virus draw and failed with
+Metal1's limit at a tenth, and ``make decap-capacitance`` gave 35.47 fF for
+``sg13g2_decap_8`` and failed on a fill cell. The idle standard-cell power
+was 3.80 mW, 7.18% of the virus run's 52.91 mW, with the decap cells'
+leakage in both (``decap.rst``).
