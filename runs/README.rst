@@ -209,3 +209,13 @@ design. A record of each run stands beside this table.
      - 0
      - 832,795
      - ``signoff.rst``, ``decap.rst``
+   * - release 1.2 run, clean clone, release bars
+     - 69cf599
+     - sign-off, PASS; every own check passed
+     - +0.917
+     - 0
+     - +0.120
+     - 0
+     - 0
+     - 832,795
+     - ``release.rst``

@@ -1,6 +1,122 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+The release run rebuilt the chip from a clean clone of commit 69cf599 into an
+empty build folder, with the command::
+
+   make signoff RELEASE=1 THREADS=8
+
+It ran synthesis, every layout stage with the decap stage and the repair on
+the routed database, the GDS and the views, then ``signoff run
+signoff/tynset.toml --release``, then every own check with its planted
+fault and the hand-off package. It started at 05:59 UTC on 24 December and
+ended at 07:13 UTC, about 74 minutes in all, on a machine that ran only the
+continuous integration beside it; its log ends with no error from make.
+The commit titled "Release 1.2" (tag ``v1.2``) adds only documents and this
+record to 69cf599. Against release 1.1 it brings the decap stage
+(``flow/decap.tcl``), the current density check, the decap capacitance
+simulation and the decoupling plan (``decap.rst``), with the RTL,
+constraints and sign-off configuration of release 1.1 and the record that
+the ninth whole run renewed. The decap stage placed 76,269
+cells, of which the repair on the routed database removed 40 for its 24 new
+and 2 resized cells, as in the ninth whole run (``signoff.rst``), and the
+record item compared the run's figures with those that the ninth run wrote
+to ``signoff.csv``: it passed 20 of 20. Rounded to the six digits that
+``signoff.csv`` holds, each of its 18 figures measured the same in this run,
+as read from the run's ``report.json``. The ninth run's
+build folder is no longer on the machine, so its ``final.def`` and this
+run's were not compared byte for byte here; an earlier rebuild from a clean
+clone of 614552b, whose own checks a machine stop cut off, gave a
+``final.def`` equal byte for byte to the ninth run's.
+
+Sign-off
+~~~~~~~~
+
+.. code-block:: none
+
+    PASS  bench        17 of 17 items passed, 93 s
+    PASS  slack        63 of 63 items passed, 125 s
+    PASS  coverage     3 of 3 items passed, 152 s
+    PASS  gatesim      24 of 24 items passed, 310 s
+    PASS  power        5 of 5 items passed, 365 s
+    PASS  mutants      2 of 2 items passed, 508 s
+            note: survivor 27 (all): rtl/tynset_coef_ram.sv:88: u_core.u_side_b.u_coef1.read_data is never reset
+            note: survivor 33 (all): rtl/tynset_serial_mult.sv:30: u_core.u_side_a.u_ffe.u_limit_mult.a_hold[13] stuck at 0 (Yosys's $aldff, pin Q, bit 13 of 16)
+            note: survivor 96 (control): rtl/tynset_impulse.sv:381: 'assign busy = residual_valid | slot_run | (work_stage1 != WORK_NONE) | (work_stage2 != WORK_NONE)' stuck at 1, in the logic of u_core.u_side_a.u_impulse.busy
+            note: survivor 100 (control): rtl/tynset_mbist.sv:62: 'state == MARCH' inverted, in the logic of u_core.u_side_a.u_mbist.op_read
+            note: survivor 101 (control): rtl/tynset_impulse.sv:381: u_core.u_side_b.u_impulse.drop_second inverted in 'assign busy = residual_valid | slot_run | (work_stage1 != WORK_NONE) | (work_stage2 != WORK_NONE)', in the logic of u_core.u_side_b.u_impulse.busy
+            note: survivor 104 (control): rtl/tynset_afe_port.sv:77: u_core.u_side_a.u_afe_port.symbol_edge inverted as the condition of 'end else if (symbol_edge) begin', in the logic of u_core.u_side_a.u_afe_port.sym_x
+    PASS  ir           2 of 2 items passed, 539 s
+    PASS  rtl          7 of 7 items passed, 633 s
+    PASS  routing      5 of 5 items passed, 656 s
+    PASS  drc          3 of 3 items passed, 1043 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  lvs          21 of 21 items passed, 1271 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS tynset: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every figure of the ninth whole run stands: setup +0.917 ns (func and
+mbist) and +15.58 ns (shift) at the slow corner, hold +0.120 ns at the fast
+corner in every mode, 87.71 mW at the virus draw, IR drop 5.84 mV (0.49%) on
+``VDD`` and 4.90 mV (0.41%) on ``VSS``, 832,795 um2 of standard cells (52.9%, decap and
+fill cells not counted), 42,946 synthesized cells, 2.338 m of wire, coverage
+99.05% and 97.95%, mutants 93% and 80%. The bench runs gave no note on their
+time this run, where the ninth run's note gave 53 s against 40 s.
+
+The mutant survivors differ from the ninth run's in one place: mutant 15
+(side A's ``u_afe_port.sym_r0`` never reset), a survivor there, was proved
+equivalent here, and mutant 33 (side A's ``u_limit_mult.a_hold[13]`` stuck
+at 0) survived. The sign-off's proof logs of this run show each proof run
+under a CPU-time limit of 17 to 20 s: 15's property was proved in 8 s, and
+33's proof did not end within its limit, so the verdict on these two can
+change with the machine's speed. Why no bench run can see 33 is in
+``tb/README.rst`` (Surviving mutants); no own check catches it.
+
+Own checks
+~~~~~~~~~~
+
+.. code-block:: none
+
+    scan: PASS chain 0, 3368 bits arrive after exactly 3304 shifts
+    scan: PASS chain 1, 3369 bits arrive after exactly 3303 shifts
+    four_state: PASS 14 and 12 DAC frames, 9 and 7 valid decisions
+    reset_clear: PASS all 428 register signals known after the minimum rst_n with the clocks stopped
+    power: PASS idle 3.7977 mW is 7.18% of the power virus's 52.9056 mW, against at most 15%
+    utilization: left out as physical-only, 76229 decap cells of 920879 um2 and 25255 fill cells of 124537 um2
+    utilization: PASS utilization 52.9% against at most 53%
+    gate_bist: PASS sides A and B of build/tynset/views/tynset_chip.v, March C- finds no fault in the six SRAMs
+    gate_bist: PASS RTL, each of the 24 held read bits sets exactly its own SRAM's fail bit, and the clean runs pass
+    gate_bist: PASS build/tynset/views/tynset_chip.v, each of the 24 held read bits sets exactly its own SRAM's fail bit, and the clean runs pass
+    idle_clocks: PASS RTL, each side's gated clocks stop while it is inactive and run while it is active
+    idle_clocks: PASS build/tynset/views/tynset_chip.v, each side's gated clocks stop while it is inactive and run while it is active
+    clock_skew: PASS
+    current_density: PASS worst 60.6% of the limit at 1.25 times the virus draw, Metal1 on VDD at (480.585, 1780.750) in rails
+    decap_capacitance: PASS 9 runs of 6 cells in 1.4 s, table in build/checks/decap_capacitance/decap_capacitance.csv
+    scan-shift: failed on the planted fault, as it must
+    four-state: failed on the planted fault, as it must
+    reset-clear: failed on the planted fault, as it must
+    idle-power: failed on the planted fault, as it must
+    utilization: failed on the planted fault, as it must
+    gate-bist: failed on the planted fault, as it must
+    bist-faults-rtl: failed on the planted fault, as it must
+    bist-faults: failed on the planted fault, as it must
+    idle-clocks-rtl: failed on the planted fault, as it must
+    idle-clocks: failed on the planted fault, as it must
+    clock-skew: failed on the planted fault, as it must
+    current-density: failed on the planted fault, as it must
+    decap-capacitance: failed on the planted fault, as it must
+    check: 8 passed, 0 failed (check-floorplan on build/tynset/placed.def)
+    check-floorplan-fails: the check failed both wrong floorplans, as it must
+    model: 66 passed, 0 failed
+    handoff: clock-to-output delays of 10 outputs rise from the fast view through the typical to the slow one
+    handoff: PASS 12 views in build/handoff, listed in MANIFEST.txt
+    handoff-fails: the package refused a missing view, as it must
+    handoff-fails: the package refused a fast view with the slow corner's delays, as it must
+
 Release 1.1
 -----------
 
