@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-open_stage 5_global_place
+open_stage 5_spare_cells
 set block [ord::get_db_block]
 
 proc centre {inst} {

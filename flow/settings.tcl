@@ -163,6 +163,41 @@ set chain_balance 0.05
 set chain_strip_height 40.0
 set sync_search_depth 4
 
+# Spare cells
+# A cluster holds what a metal-only fix most often needs here: inverters,
+# gates for an enable, a decode or a status bit, a multiplexer, two flops
+# with reset and a buffer for a long net. Each group's clusters stand among
+# the cells of its instance patterns, and the middle band's among all cells
+# that no other group takes. Every input is tied low through tie cells of
+# its own cluster, each tie driving at most the library's fanout of eight,
+# so the flops are held in reset. The flops' clock pins take the clock of
+# most registers around them, because sign-off fails a register that is
+# clocked in no mode.
+set spare_mix {
+    inv   sg13g2_inv_2    2
+    nand2 sg13g2_nand2_2  2
+    nor2  sg13g2_nor2_2   2
+    nand3 sg13g2_nand3_1  1
+    a21oi sg13g2_a21oi_2  1
+    o21ai sg13g2_o21ai_1  1
+    xor2  sg13g2_xor2_1   1
+    mux2  sg13g2_mux2_2   1
+    flop  sg13g2_dfrbp_1  2
+    buf   sg13g2_buf_8    1
+}
+set spare_tie_master sg13g2_tielo
+set spare_tie_fanout 8
+set spare_groups {
+    lanes_a     {5 {u_side_a.u_lane0.* u_side_a.u_lane1.* u_side_a.u_coef0.* u_side_a.u_coef1.* u_side_a.u_hist.*
+                    u_side_a.u_echo.x_filter* u_side_a.u_echo.pass_x* u_side_a.u_echo.held_x*}}
+    lanes_b     {5 {u_side_b.u_lane0.* u_side_b.u_lane1.* u_side_b.u_coef0.* u_side_b.u_coef1.* u_side_b.u_hist.*
+                    u_side_b.u_echo.x_filter* u_side_b.u_echo.pass_x* u_side_b.u_echo.held_x*}}
+    ring_ports  {3 {u_ring.* u_framer.* u_settings_* u_status_* u_snapshot.*}}
+    side_a      {11 {u_side_a.* u_queue_a.*}}
+    side_b      {11 {u_side_b.* u_queue_b.*}}
+    middle_band {5 {}}
+}
+
 # Placement and routing layers
 # Timing-driven global placement left the placed design 1.3 ns better in
 # func than plain global placement, at the same density.

@@ -18,7 +18,7 @@ LAYOUT_SETTINGS := flow/settings.tcl flow/common.tcl
 LAYOUT_ENV := SYNTH_NETLIST=$(NETLIST) SDC_FUNC=$(FUNC_SDC) RESULTS_DIR=$(LAYOUT_DIR)
 LAYOUT_IMAGE := $(LAYOUT_DIR)/layout.png
 
-.PHONY: floorplan macros scan-swap power-grid global-place scan-stitch place place-reports \
+.PHONY: floorplan macros scan-swap power-grid global-place spare-cells scan-stitch place place-reports \
         layout-image check-floorplan check-floorplan-fails
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
@@ -26,6 +26,7 @@ macros: $(LAYOUT_DIR)/2_macros.odb
 scan-swap: $(LAYOUT_DIR)/3_scan_swap.odb
 power-grid: $(LAYOUT_DIR)/4_power_grid.odb
 global-place: $(LAYOUT_DIR)/5_global_place.odb
+spare-cells: $(LAYOUT_DIR)/5_spare_cells.odb
 scan-stitch: $(LAYOUT_DIR)/6_scan_stitch.odb
 place: $(PLACED_DEF)
 place-reports: $(LAYOUT_DIR)/reports/7_place_func.rpt $(LAYOUT_DIR)/reports/7_place_mbist.rpt
@@ -58,7 +59,8 @@ $(eval $(call chained_stage,2_macros,macros,1_floorplan))
 $(eval $(call chained_stage,3_scan_swap,scan_swap,2_macros))
 $(eval $(call chained_stage,4_power_grid,power_grid,3_scan_swap))
 $(eval $(call chained_stage,5_global_place,global_place,4_power_grid))
-$(eval $(call chained_stage,6_scan_stitch,scan_stitch,5_global_place))
+$(eval $(call chained_stage,5_spare_cells,spare_cells,5_global_place))
+$(eval $(call chained_stage,6_scan_stitch,scan_stitch,5_spare_cells))
 $(eval $(call chained_stage,7_place,detail_place,6_scan_stitch))
 
 $(PLACED_DEF): $(LAYOUT_DIR)/7_place.odb
