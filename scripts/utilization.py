@@ -174,8 +174,10 @@ def main():
     # Add up the cells
     cell_area = 0.0
     macro_area = 0.0
+    spare_area = 0.0
     cells = 0
     macros = 0
+    spares = 0
     spacers = {"fill": [0, 0.0], "decap": [0, 0.0]}
     unknown = set()
     unplaced = 0
@@ -191,7 +193,10 @@ def main():
             spacer[0] += 1
             spacer[1] += area
             continue
-        if kind.startswith("CORE"):
+        if kind.startswith("CORE") and name.startswith("spare_"):
+            spare_area += area
+            spares += 1
+        elif kind.startswith("CORE"):
             cell_area += area
             cells += 1
         elif kind.startswith("BLOCK"):
@@ -206,6 +211,7 @@ def main():
     print(f"utilization: core {core_width:.2f} x {core_height:.2f} um, {core_area:.0f} um2")
     print(f"utilization: {cells} standard cells of {cell_area:.0f} um2 (logic, clock tree, repair, tie and"
           f" antenna cells), {macros} macros of {macro_area:.0f} um2")
+    print(f"utilization: left out as spare cells, {spares} cells of {spare_area:.0f} um2 (spare_*)")
     print(f"utilization: left out as physical-only, {spacers['decap'][0]} decap cells of {spacers['decap'][1]:.0f} um2"
           f" and {spacers['fill'][0]} fill cells of {spacers['fill'][1]:.0f} um2")
 
@@ -213,6 +219,8 @@ def main():
     verdict(unplaced == 0, f"{unplaced} cells or macros unplaced")
     utilization = 100.0 * (cell_area + macro_area) / core_area
     verdict(utilization <= args.target, f"utilization {utilization:.1f}% against at most {args.target:.0f}%")
+    with_spares = 100.0 * (cell_area + macro_area + spare_area) / core_area
+    print(f"utilization: {with_spares:.1f}% with the spare cells, which the target does not count")
     print(f"{passed} passed, {failed} failed")
     sys.exit(0 if failed == 0 else 1)
 
