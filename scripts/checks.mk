@@ -29,10 +29,11 @@ CURRENT_DENSITY = python3 scripts/current_density.py --ir $(IR_DIR) --def $(IR_D
         reset-clear reset-clear-fails current-density current-density-fails
 
 checks: scan-shift four-state reset-clear idle-power utilization gate-bist bist-faults idle-clocks clock-skew \
-        current-density decap-capacitance
+        current-density decap-capacitance spare-map droop-margin
 
 checks-fail: scan-shift-fails four-state-fails reset-clear-fails idle-power-fails utilization-fails gate-bist-fails \
-             bist-faults-fails idle-clocks-fails clock-skew-fails current-density-fails decap-capacitance-fails
+             bist-faults-fails idle-clocks-fails clock-skew-fails current-density-fails decap-capacitance-fails \
+             spare-map-fails droop-delay-fails droop-margin-fails
 
 scan-shift:
 	@$(SCAN_SHIFT) --dir $(CHECK_DIR)/scan
@@ -130,3 +131,45 @@ decap-plan:
 	  $(PNR_RUN) scripts/decap_plan.tcl > $(CHECK_DIR)/decap_plan.log 2>&1 \
 	  || { tail -20 $(CHECK_DIR)/decap_plan.log; exit 1; }
 	@cat $(CHECK_DIR)/decap_plan.rpt
+
+# Spare cells
+SPARE_MIX := inv=2,nand2=2,nor2=2,nand3=1,a21oi=1,o21ai=1,xor2=1,mux2=1,flop=2,buf=1,tie=4
+SPARE_CLUSTERS := lanes_a=5,lanes_b=5,ring_ports=3,side_a=11,side_b=11,middle_band=5
+SPARE_MAP = python3 scripts/spare_map.py $(CHECK_DEF) $(foreach lef,$(LEFS),--lef $(lef)) \
+  --mix $(SPARE_MIX) --clusters $(SPARE_CLUSTERS)
+
+.PHONY: spare-map spare-map-fails droop-delay droop-delay-fails droop-margin droop-margin-fails
+
+spare-map:
+	@mkdir -p $(CHECK_DIR)
+	@$(SPARE_MAP) --png $(CHECK_DIR)/spare_map.png
+
+spare-map-fails:
+	$(call must_fail,spare-map,$(SPARE_MAP) --png $(CHECK_DIR)/spare_map_fault.png,^spare_map: FAIL .* spare cells stand on an SRAM)
+
+# Droop margin
+# The decoupling plan in the specification estimates 109 mV of droop, 49 mV
+# beyond the 60 mV that the slow corner leaves for it, so the cells may see
+# 1.031 V. The timing reads the layout and parasitics of the last sign-off
+# run.
+DROOP_SUPPLY := 1.031
+SIGNOFF_DIR ?= $(BUILD)/signoff/tynset
+DROOP_FACTORS := $(CHECK_DIR)/droop_delay/delay_factor.csv
+DROOP_DELAY = python3 scripts/droop_delay.py --threads $(THREADS)
+DROOP_MARGIN = OPENROAD=$(OPENROAD) python3 scripts/droop_margin.py --def $(SIGNOFF_DIR)/layout/final.def \
+  --spef-slow $(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef --spef-fast $(SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef \
+  --signoff-report $(SIGNOFF_DIR)/report.json --factors $(DROOP_FACTORS) --supply $(DROOP_SUPPLY) --threads $(THREADS)
+
+droop-delay: $(DROOP_FACTORS)
+
+$(DROOP_FACTORS): scripts/droop_delay.py
+	@$(DROOP_DELAY) --dir $(CHECK_DIR)/droop_delay
+
+droop-delay-fails:
+	$(call must_fail,droop-delay,$(DROOP_DELAY) --dir $(CHECK_DIR)/droop_delay_fault,^droop_delay: FAIL)
+
+droop-margin: $(DROOP_FACTORS)
+	@$(DROOP_MARGIN) --dir $(CHECK_DIR)/droop_margin
+
+droop-margin-fails: $(DROOP_FACTORS)
+	$(call must_fail,droop-margin,$(DROOP_MARGIN) --dir $(CHECK_DIR)/droop_margin_fault,^droop_margin: FAIL setup slack -[0-9.]+ ns at the predicted)
