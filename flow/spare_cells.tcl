@@ -212,6 +212,7 @@ proc part_clock {part x y} {
 # Place the clusters of each group
 # Each group's cells are split into as many parts as it has clusters, and
 # a cluster stands at the median place of its part.
+file mkdir $results_dir/reports
 set report [open $results_dir/reports/spare_cells.rpt w]
 puts $report "# Spare cells per group, written by flow/spare_cells.tcl"
 puts $report [format "%-12s %8s %8s %8s %10s" group cells clusters spares area_um2]
