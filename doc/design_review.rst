@@ -291,3 +291,25 @@ fail, and low where only a sign-off check would.
        kit's limit for its layer or cut at 1.25 times the virus draw. The
        short strap ends carry little, so they stay short.
      - ``make current-density``, ``runs/decap.rst``
+   * - H12
+     - The decoupling plan estimates about 109 mV of droop within a virus
+       cycle, 49 mV beyond what the slow corner's 1.08 V leaves for it, and
+       nothing showed whether the setup slack covers that.
+     - medium
+     - Stage delays against supply, simulated with the kit's slow models,
+       are added to the late derate of the data path and launch clock on
+       the final layout. Setup holds down to 1.024 V, 56 mV below the slow
+       corner, with +0.139 ns at the predicted 1.031 V, an estimate with a
+       small margin.
+     - ``make droop-margin`` and ``make droop-delay``,
+       ``runs/spare_droop.rst``
+   * - H13
+     - The layout had no spare cells, so any logic fix after the masks
+       are made needed every layer again.
+     - medium
+     - 40 clusters of 14 spare gates and flops with their ties are placed
+       after global placement among the logic that a fix would touch, with
+       every input tied and every cell dont_touch. The spare flops are
+       clocked, because sign-off fails a register that no mode clocks.
+     - ``flow/spare_cells.tcl``, ``make spare-map``,
+       ``runs/spare_droop.rst``

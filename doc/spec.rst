@@ -1085,17 +1085,78 @@ or resized cell needs its site, and says how many. Fill cells take what is
 left at the end. Decap cells are physical-only, like fill cells, so the core
 utilization counts neither, and their leakage counts in every power figure.
 
-The decap that fits falls short of the need. The layout holds 76,229 decap
-cells (67,541 ``sg13g2_decap_8`` and 8,688 ``sg13g2_decap_4``) with 2.55 nF,
-52% of the 4.93 nF needed. In the lane channels, where the need is densest,
-only 24% to 26% fits, and the serial ports and the test corner hold far more
-than their own need. Filled to the last site without the rooms, the rows
-would hold 2.76 nF. With the held logic, 2.93 nF decouples the 318 pC of a
-virus cycle, which is about 109 mV (9%) of droop if the whole core shares
-the charge, against the 60 mV budget. A larger figure needs capacitance
+The decap that fits falls short of the need. The layout holds 75,336 decap
+cells (66,748 ``sg13g2_decap_8`` and 8,588 ``sg13g2_decap_4``) with 2.52 nF,
+51% of the 4.93 nF needed. In the lane channels, where the need is densest,
+only 23% to 25% fits, and the serial ports and the test corner hold far more
+than their own need. Without the spare cells (*Spare cells*) the rows held
+2.55 nF, and filled to the last site without the rooms they would hold
+2.76 nF. With the held logic, 2.93 nF decouples the 318 pC of a virus cycle,
+which is about 109 mV (9%) of droop if the whole core shares the charge,
+against the 60 mV budget. A larger figure needs capacitance
 outside the rows, such as MIM capacitors above the SRAMs, which this design
 does not have. ``flow/decap.tcl`` writes the placement against the plan into
 ``build/tynset/reports/decap.rpt``.
+
+The droop that timing covers is found by static timing with a delay factor
+against supply. ``make droop-delay`` simulates the kit's netlists of the
+stages that the worst setup paths are built from (``sg13g2_inv_1``,
+``sg13g2_nand2_1``, ``sg13g2_buf_2``, ``sg13g2_buf_8``, ``sg13g2_mux2_1``,
+the clock gate ``sg13g2_slgcp_1``, and clock to output and setup of the scan
+flop ``sg13g2_sdfrbpq_1``) with the kit's slow models at 125 C, from 1.08 V
+down to 0.86 V in 10 mV steps. Each stage is driven by a 0.097 ns ramp into
+23.4 fF (39 fF for ``sg13g2_buf_8``). The simulated delays lie 3% to 13%
+below the slow Liberty views at 1.08 V and at 1.35 V, because the cell
+netlists carry no wiring capacitance, and the check allows 15%. The growth
+from 1.08 V to 1.35 V agrees with the two Liberty views within 2.4 points,
+which is what the factor rests on. A fixed ramp understates the growth in
+a path, where every input slew slows as well. A chain of six inverters grows
+about 45% more than the lone inverter, so every stage's growth is scaled by
+that ratio.
+
+``make droop-margin`` weighs the stages by their delay in the worst 200
+setup paths in ``func`` (buffers 44%, other gates 28%, SRAM access 15%, the
+clock pad 8%, flops and clock gates 5%). The SRAMs and pads take the factor
+of the logic, as an estimate, since their views are given at 1.08 V only.
+On the final layout with the sign-off's parasitics, the factor is added to
+the late derate of every cell delay, so it slows the data path and the
+launch clock, while the capture clock keeps its early derate. The setup
+times take the flop's own factor.
+
+.. list-table:: Setup slack at the slow corner under droop (estimate)
+   :header-rows: 1
+
+   * - supply
+     - delay factor
+     - worst setup slack
+   * - 1.080 V
+     - 1.000
+     - +1.004 ns
+   * - 1.050 V
+     - 1.074
+     - +0.499 ns
+   * - 1.031 V, predicted by the plan
+     - 1.127
+     - +0.139 ns
+   * - 1.024 V
+     - 1.148
+     - 0 ns
+   * - 1.000 V
+     - 1.224
+     - -0.519 ns
+
+Timing therefore covers 56 mV of droop below the slow corner, 116 mV in all
+against the 109 mV estimate, and the margin at the predicted supply is
+small. Without the scaling for the input slew it would cover 77 mV below the
+corner. The binding path at the lowest supply runs from side A's echo
+history register into a lane's filter multiplier (``x_filter`` to
+``u_lane1.u_filter_mult``). For hold, a droop that is deeper at the capture
+register than at the launch register slows the capture clock alone. The
++0.120 ns of hold slack at the fast corner covers a capture clock 22%
+slower in ``shift`` (28% in ``func``), which the fast models give for a
+droop about 105 mV deeper at the capture register. Every figure here is an
+estimate from static timing with factors from single stages. No dynamic
+simulation of the supply was run.
 
 Current density
 ---------------
@@ -1271,7 +1332,7 @@ synchronizer delay of the pointers.
 Scan and test
 -------------
 
-Every flip-flop is a mux-D scan flop in one of two chains. Chain 0 runs from
+Every flip-flop of the logic is a mux-D scan flop in one of two chains. Chain 0 runs from
 ``scan_in[0]`` to ``scan_out[0]`` through side A's band and the north-east
 corner, and chain 1 from ``scan_in[1]`` to ``scan_out[1]`` through the rest.
 The chains are stitched by placement and balanced, so that the shorter chain
@@ -1285,6 +1346,124 @@ first stage of a synchronizer. ``scan_out`` is driven low unless ``test_mode``
 is high. In ``test_mode`` the clock gates are forced open and the reset
 synchronizers are bypassed, so ``rst_n`` reaches every flop directly.
 ``scan_en`` fans out to every flop and gets its own buffer tree.
+
+Spare cells
+-----------
+
+The layout carries spare cells in its base layers, so that a logic fix found
+after the masks are made needs new metal and vias only. The cells are placed
+in clusters of 18, each with the parts that a small fix in this design most
+often needs: an extra enable, a decode, a status bit, an inversion, a select
+or a register stage.
+
+.. list-table:: One spare cluster
+   :header-rows: 1
+
+   * - cell
+     - count
+     - for
+   * - ``sg13g2_inv_2``
+     - 2
+     - inversions, a polarity fix
+   * - ``sg13g2_nand2_2``, ``sg13g2_nor2_2``
+     - 2 each
+     - an enable or a qualifier
+   * - ``sg13g2_nand3_1``, ``sg13g2_a21oi_2``, ``sg13g2_o21ai_1``
+     - 1 each
+     - a decode term or a gated enable
+   * - ``sg13g2_xor2_1``
+     - 1
+     - a compare or a status bit
+   * - ``sg13g2_mux2_2``
+     - 1
+     - a select or a bypass
+   * - ``sg13g2_dfrbp_1``
+     - 2
+     - a register stage with reset
+   * - ``sg13g2_buf_8``
+     - 1
+     - a long net or a high fanout
+   * - ``sg13g2_tielo``
+     - 4
+     - the cluster's ties
+
+The clusters stand among the cells that a fix would touch. Each group's
+clusters are placed at the median places of equal shares of its cells after
+global placement, so that a group's logic has a cluster within about 150 um
+and most of it within 75 um.
+
+.. list-table:: Spare clusters per group
+   :header-rows: 1
+
+   * - group
+     - cells matched
+     - clusters
+     - pitch between clusters
+   * - side A lane channel (``lanes_a``)
+     - lanes, coefficient and history wrappers
+     - 5
+     - 106 to 138 um
+   * - side B lane channel (``lanes_b``)
+     - as side A
+     - 5
+     - 98 to 134 um
+   * - control logic of side A (``side_a``)
+     - the rest of ``u_side_a`` and ``u_queue_a``
+     - 11
+     - 100 to 193 um
+   * - control logic of side B (``side_b``)
+     - the rest of ``u_side_b`` and ``u_queue_b``
+     - 11
+     - 89 to 195 um
+   * - register ring and serial ports (``ring_ports``)
+     - ``u_ring``, ``u_framer``, settings, status and snapshot
+     - 3
+     - 226 to 660 um
+   * - middle band (``middle_band``)
+     - any other cell that stands in the middle band
+     - 5
+     - 255 to 339 um
+
+The 40 clusters hold 560 spare gates and flops and 160 tie cells, 720 cells
+of 11,322 um2. That is 1.1% of the 51,377 logic cells of the final layout
+(1.4% with the ties), and 1.35% of their area. The share follows from the
+likely fixes rather than from a rule of thumb. A metal-only fix takes a few
+gates and at most a register or two, and a cluster holds that. One cluster
+per 1,300 logic cells keeps the nearest one within a short wire of every
+unit. More clusters would take rows from the decap cells, which already fall
+short (*Decoupling*).
+
+Every spare input is tied low through a ``sg13g2_tielo`` of its own cluster,
+each tie driving at most eight pins, the library's fanout limit. Outputs are
+left open. The spare flops are not scan flops and are in no chain. Their
+``D`` and ``RESET_B`` are tied low, so each flop is held in reset with ``Q``
+low, and their clock pins take the clock of most registers around them, on
+the clock tree. A flop whose clock pin is tied is a register that no mode
+clocks, which the sign-off's timing fails, so the clock pins are connected
+instead (80 spare flops, 0.55 mW of clock power at the virus draw). Four of
+them joined the ungated AFE subtree, and the AFE subtrees' mean arrivals now
+lie 0.051 ns apart at the slow corner, 1 ps over the *Clock tree budget*.
+This miss is open.
+
+Every spare cell is named ``spare_GROUP_CLUSTER_KIND_N`` (for example
+``spare_side_a_4_mux2_0``), and each tie net ``spare_GROUP_CLUSTER_tie_N_low``,
+so a query by name finds them. The stage ``flow/spare_cells.tcl`` runs after
+global placement and before scan stitching and the clock tree, and marks
+every spare cell and tie net dont_touch, so that the resizer and the repairs
+neither size, buffer nor remove them. Detailed placement makes them legal,
+the decap stage fills around them, and none stands on an SRAM or its halo.
+``make spare-map`` checks the final layout for this and draws the map.
+
+The spare cells are not logic cells. The planned size and the sign-off's
+count of the synthesized netlist leave them out, and the core utilization
+target counts only the function's cells (53.0%, and 53.4% with the spare
+cells, which ``make utilization`` reports beside it). Their leakage and the
+spare flops' clock power count in every power figure.
+
+To use a spare cell, disconnect its inputs from the tie net and connect them
+and the output to the nets of the fix, then route the changed nets again.
+A spare flop keeps its clock. Its ``RESET_B`` must join the reset of the
+registers around it, and the flop is not in a scan chain.
 
 Sign-off targets
 ----------------

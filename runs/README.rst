@@ -219,3 +219,23 @@ design. A record of each run stands beside this table.
      - 0
      - 832,795
      - ``release.rst``
+   * - tenth whole run, spare cells
+     - 7a4aa14
+     - sign-off
+     - +1.004
+     - 0
+     - +0.120
+     - 2
+     - 0
+     - 847,176
+     - ``spare_droop.rst``
+   * - release 1.3 attempt, clean clone
+     - 400072b
+     - sign-off, own checks to the clock skew check
+     - +1.004
+     - 0
+     - +0.120
+     - 2
+     - 0
+     - 847,176
+     - ``spare_droop.rst``
