@@ -76,6 +76,135 @@ foreach net [$block getNets] {
     }
 }
 
+# Balance the AFE subtrees
+# Both AFE clock gates and the ungated AFE branches hang on one net of the
+# tree. The tree builder balances gated against free branches only coarsely,
+# and the gates add their own delay, so the ungated registers come early.
+# The subtree means must lie within 0.05 ns of each other (specification,
+# Clock tree budget). A buffer inserted in front of a branch adds 0.11 ns
+# or more at the slow corner, two to three times the gap, so instead the
+# first buffer of each ungated branch, which drives the branch's long wire,
+# takes the size that brings its registers' mean nearest the mean of the
+# gated subtrees, without adding a slew miss. Timing is the slow corner in
+# func, on the extracted parasitics of the routed nets, so the figures are
+# estimates that the clock skew check settles.
+set afe_gates {u_core.u_gate_afe_a.u_cell u_core.u_gate_afe_b.u_cell}
+set afe_balance_cells {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+set afe_balance_threshold 0.02
+
+proc clock_sinks {net} {
+    set found {}
+    set queue [list $net]
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            if {[$inst findITerm GCLK] ne "NULL"} {
+                stage_fail "clock gate [$inst getName] stands inside an AFE subtree"
+            } elseif {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+                lappend queue [[output_iterm $inst] getNet]
+            } elseif {$pin eq "CLK" || ([[$inst getMaster] isBlock] && $pin in {A_CLK B_CLK})} {
+                lappend found [$inst getName]/$pin
+            } elseif {$pin ne "GATE_N"} {
+                stage_fail "clock load [$inst getName]/$pin is of no known kind"
+            }
+        }
+    }
+    return $found
+}
+
+proc mean_latency {pins} {
+    if {[llength $pins] == 0} {
+        stage_fail "an AFE subtree reaches no register"
+    }
+    set total 0.0
+    foreach name $pins {
+        set pin [get_pins $name]
+        set clock [get_property $pin clocks]
+        if {[llength $clock] != 1} {
+            stage_fail "$name sees [llength $clock] clocks"
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq "" || abs($arrival) > 1e6} {
+            stage_fail "$name has no arrival"
+        }
+        set total [expr {$total + $arrival - [sta::time_sta_ui [lindex [$clock waveform] 0]]}]
+    }
+    expr {$total / [llength $pins]}
+}
+
+set split_net ""
+set afe_subtrees {}
+foreach name $afe_gates {
+    set gate [$block findInst $name]
+    if {$gate eq "NULL"} {
+        stage_fail "clock gate $name is missing"
+    }
+    set net [[$gate findITerm CLK] getNet]
+    if {$split_net ne "" && $net ne $split_net} {
+        stage_fail "the AFE clock gates hang on different nets"
+    }
+    set split_net $net
+    dict set afe_subtrees $name [clock_sinks [[$gate findITerm GCLK] getNet]]
+}
+set branch_pins {}
+foreach iterm [$split_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[$inst getName] in $afe_gates} continue
+    if {![regexp {^sg13g2_buf} [[$inst getMaster] getName]]} {
+        stage_fail "[$inst getName] on the AFE gates' clock net is no buffer"
+    }
+    lappend branch_pins [$inst getName]/[[$iterm getMTerm] getName]
+}
+if {[llength $branch_pins] == 0} {
+    stage_fail "no ungated AFE branch hangs beside the AFE clock gates"
+}
+set ungated_sinks {}
+foreach pin $branch_pins {
+    lappend ungated_sinks {*}[clock_sinks [[output_iterm [$block findInst [lindex [split $pin /] 0]]] getNet]]
+}
+
+set_mode func
+set gated_means [lmap name $afe_gates {mean_latency [dict get $afe_subtrees $name]}]
+set target [expr {([tcl::mathop::+ {*}$gated_means]) / [llength $gated_means]}]
+set ungated_mean [mean_latency $ungated_sinks]
+stage_message [format "AFE subtrees before balance: gated %s ns, ungated %.3f ns (%d registers on %d branches)" \
+    [join [lmap value $gated_means {format %.3f $value}] " and "] $ungated_mean [llength $ungated_sinks] [llength $branch_pins]]
+if {$target - $ungated_mean > $afe_balance_threshold} {
+    set slew_misses [sta::max_slew_violation_count]
+    foreach pin $branch_pins {
+        set inst [$block findInst [lindex [split $pin /] 0]]
+        set cell [get_cells [$inst getName]]
+        set sinks [clock_sinks [[output_iterm $inst] getNet]]
+        set original [[$inst getMaster] getName]
+        set best $original
+        set best_error [expr {abs([mean_latency $sinks] - $target)}]
+        set tried {}
+        foreach master $afe_balance_cells {
+            if {$master eq $original} continue
+            replace_cell $cell $master
+            set mean [mean_latency $sinks]
+            lappend tried [format "%s %.3f" $master $mean]
+            if {[sta::max_slew_violation_count] > $slew_misses} continue
+            if {abs($mean - $target) < $best_error} {
+                set best $master
+                set best_error [expr {abs($mean - $target)}]
+            }
+        }
+        replace_cell $cell $best
+        set_dont_touch $cell
+        stage_message [format "AFE balance: branch %s (%d registers) %s as %s, tried %s" [$inst getName] \
+            [llength $sinks] [expr {$best eq $original ? "kept" : "resized from $original"}] $best [join $tried ", "]]
+    }
+    set ungated_mean [mean_latency $ungated_sinks]
+    stage_message [format "AFE balance: ungated %.3f ns against %.3f ns" $ungated_mean $target]
+} else {
+    stage_message "AFE balance: not needed"
+}
+
 # Repair
 # Hold keeps 0.12 ns in hand over the constraints' uncertainty, so that
 # every mode keeps 0.10 ns at sign-off. The resizer's own hold repair strung
@@ -217,7 +346,9 @@ foreach net [$block getNets] {
         dict set touched $name 1
     }
 }
-foreach name $moved {
+# A resized cell's pins lie elsewhere in its new master, so its nets are
+# rerouted like those of a moved cell.
+foreach name [concat $moved [lmap line $resized {lindex $line 0}]] {
     foreach iterm [[$block findInst $name] getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
