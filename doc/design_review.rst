@@ -8,8 +8,9 @@ specification or the interface, and the bench run or layout run that covers
 it. Rows R1 to R9 come from the review of the first plan, rows E1 to E5
 from the review of the revised plan, rows M1 and M2 from the reference
 model's runs, rows H1 to H9 from the review of the routed layout and its
-tests before hand-off, and rows H10 and H11 from the review of the supply
-before release 1.2. Severity is high where the chip would
+tests before hand-off, rows H10 and H11 from the review of the supply
+before release 1.2, and rows H12 to H14 from the work on droop, spare cells
+and the clock tree for release 1.3. Severity is high where the chip would
 fail in normal use, medium where a mode, a corner case or the layout would
 fail, and low where only a sign-off check would.
 
@@ -313,3 +314,14 @@ fail, and low where only a sign-off check would.
        clocked, because sign-off fails a register that no mode clocks.
      - ``flow/spare_cells.tcl``, ``make spare-map``,
        ``runs/spare_droop.rst``
+   * - H14
+     - With the spare cells in, the tree builder left the ungated AFE
+       registers' mean clock arrival 0.051 ns before side A's gated AFE
+       registers at the slow corner, over the 0.05 ns budget for the spread
+       of subtree means, which falls on hold between the subtrees.
+     - low
+     - The repair on the routed database sizes the first buffer of each
+       ungated AFE branch toward the gated subtrees' mean (one
+       ``sg13g2_buf_16`` became ``sg13g2_buf_8``). The means lie 0.019 ns
+       apart at the slow corner.
+     - ``flow/eco.tcl``, ``make clock-skew``, ``runs/spare_droop.rst``

@@ -232,30 +232,33 @@ Each SRAM clock pin must stay within 0.10 ns of the mean clock arrival of the
 registers that capture its port's DOUT, because the read leaves only about
 1.28 ns for the DOUT wire and the skew (see `SRAM timing`_).
 
-.. list-table:: Clock tree on the layout of the seventh whole sign-off run (``make clock-skew``)
+.. list-table:: Clock tree on the layout of the eleventh whole sign-off run, commit b042064 (``make clock-skew``)
    :header-rows: 1
 
    * - figure
      - slow
      - typical
    * - ``clk_core`` register skew, side A, side B, ungated, whole clock
-     - 0.078, 0.098, 0.090, 0.113 ns
-     - 0.073, 0.055, 0.048, 0.089 ns
+     - 0.081, 0.115, 0.088, 0.121 ns
+     - 0.048, 0.068, 0.053, 0.080 ns
    * - ``clk_core`` subtree means apart
+     - 0.027 ns
      - 0.031 ns
-     - 0.014 ns
-   * - ``clk_afe`` and ``clk_ring`` register skew
-     - 0.061 and 0.026 ns
-     - 0.050 and 0.023 ns
+   * - ``clk_afe`` register skew, whole clock, and subtree means apart
+     - 0.072 and 0.019 ns
+     - 0.058 and 0.011 ns
+   * - ``clk_ring`` register skew
+     - 0.019 ns
+     - 0.023 ns
    * - latest register, ``clk_core``, ``clk_afe``, ``clk_ring``
-     - 2.164, 1.684, 1.644 ns
-     - 1.387, 1.075, 1.059 ns
+     - 2.021, 1.606, 1.563 ns
+     - 1.277, 1.021, 0.990 ns
    * - lockup latches, falling edge, latest
-     - 2.716 ns
-     - 1.732 ns
+     - 2.541 ns
+     - 1.624 ns
    * - SRAM clock pin against its capture registers, largest
-     - 0.053 ns
-     - 0.039 ns
+     - 0.071 ns
+     - 0.048 ns
 
 Datapath arithmetic
 -------------------
@@ -1441,9 +1444,12 @@ low, and their clock pins take the clock of most registers around them, on
 the clock tree. A flop whose clock pin is tied is a register that no mode
 clocks, which the sign-off's timing fails, so the clock pins are connected
 instead (80 spare flops, 0.55 mW of clock power at the virus draw). Four of
-them joined the ungated AFE subtree, and the AFE subtrees' mean arrivals now
-lie 0.051 ns apart at the slow corner, 1 ps over the *Clock tree budget*.
-This miss is open.
+them joined the ungated AFE subtree. On the layout with spare cells the tree
+builder left the ungated AFE registers' mean arrival 0.051 ns before side A's
+gated ones at the slow corner, 1 ps over the *Clock tree budget*. The repair
+on the routed database now sizes the first buffer of each ungated AFE branch
+toward the gated subtrees' mean, and the means lie 0.019 ns apart (slow) and
+0.011 ns apart (typical) on the final layout.
 
 Every spare cell is named ``spare_GROUP_CLUSTER_KIND_N`` (for example
 ``spare_side_a_4_mux2_0``), and each tie net ``spare_GROUP_CLUSTER_tie_N_low``,

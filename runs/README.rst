@@ -239,3 +239,13 @@ design. A record of each run stands beside this table.
      - 0
      - 847,176
      - ``spare_droop.rst``
+   * - eleventh whole run, AFE subtrees balanced, record renewed
+     - b042064
+     - sign-off, PASS; every own check passed
+     - +1.004
+     - 0
+     - +0.120
+     - 2
+     - 0
+     - 847,154
+     - ``spare_droop.rst``

@@ -177,8 +177,8 @@ The VDD drop rose to 0.69% (8.31 mV) at ``clkbuf_0_u_core__0634_``, the
 which the tree builder placed differently with the spare flops among its
 sinks. It stays within the specification's 1.6%.
 
-Release run and the open miss
------------------------------
+First release attempt and the clock skew miss
+---------------------------------------------
 
 A release run from a clean clone of commit 400072b (``make signoff
 RELEASE=1 THREADS=8``, 11:03 to 12:07 UTC on 24 December) rebuilt the same
@@ -200,5 +200,68 @@ which would leave no droop margin, and it was stopped. Because the own
 checks stop at the first failure, the current density, decap capacitance,
 spare map and droop checks and the planted faults did not run in the
 release run. They ran on the tenth whole run's layout as recorded above,
-except current density, which was not run on this layout. Release 1.3 is
-therefore not made, and the miss stands in ``signoff/pending``.
+except current density, which was not run on this layout. Release 1.3 was
+therefore not made from that commit, and the miss stood in
+``signoff/pending`` until the next section closed it.
+
+The ungated AFE subtree had 104 registers at 1.526 to 1.563 ns, side A's
+gated AFE subtree 88 at 1.581 to 1.600 ns. The four spare flops sat at
+1.541 and 1.549 ns, near the subtree's mean, so they moved the mean by well
+under 1 ps: the gap came from the tree itself. Both AFE clock gates and the
+two ungated branch buffers (an ``sg13g2_buf_8`` toward the south with 12
+registers, an ``sg13g2_buf_16`` toward the north-east with 92) hang on one
+net, and the tree builder had left the free branches about 0.05 ns ahead of
+the gated ones, which carry the gate's own delay.
+
+AFE subtree balance and the eleventh whole run
+----------------------------------------------
+
+Two repairs were tried on the routed database of the same layout, each
+timed on the stage's extracted parasitics and then measured by ``make
+clock-skew``:
+
+- A buffer inserted in front of both branches at the split drove their long
+  wires and added 0.25 ns (``sg13g2_buf_8``); one beside each branch
+  buffer added 0.15 ns (``sg13g2_buf_4``, the smallest addition among
+  ``sg13g2_buf_1`` to ``sg13g2_buf_4`` and ``sg13g2_dlygate4sd1_1``). Both
+  overshot the 0.04 ns gap: the subtree means came out 0.196 and 0.116 ns
+  apart.
+- Sizing the first buffer of each branch toward the gated subtrees' mean
+  kept the 12-register branch as ``sg13g2_buf_8`` and took the
+  92-register branch from ``sg13g2_buf_16`` to ``sg13g2_buf_8``:
+
+.. code-block:: none
+
+    tynset: AFE subtrees before balance: gated 1.593 and 1.574 ns, ungated 1.542 ns (104 registers on 2 branches)
+    tynset: AFE balance: branch clkbuf_1_0_0__017_ (12 registers) kept as sg13g2_buf_8, tried sg13g2_buf_16 1.526, sg13g2_buf_4 1.636, sg13g2_buf_2 1.707
+    tynset: AFE balance: branch clkbuf_1_1_0__017_ (92 registers) resized from sg13g2_buf_16 as sg13g2_buf_8, tried sg13g2_buf_8 1.586, sg13g2_buf_4 1.724, sg13g2_buf_2 1.884
+    tynset: AFE balance: ungated 1.581 ns against 1.583 ns
+
+The second is now a step of ``flow/eco.tcl`` (commit b042064), which also
+reroutes the nets of every resized cell. The repair then added the same six
+hold delay cells as before, and its timing after the repair was unchanged
+(setup +1.004 ns, hold +0.120 ns in every mode). ``make clock-skew`` on the
+final layout:
+
+.. code-block:: none
+
+    clock_skew: slow clk_afe  side A gated AFE      88 registers  insertion 1.580 1.592 1.599 ns (at most 2.0)  skew 0.019 ns (at most 0.15)
+    clock_skew: slow clk_afe  side B gated AFE      88 registers  insertion 1.565 1.574 1.588 ns (at most 2.0)  skew 0.023 ns (at most 0.15)
+    clock_skew: slow clk_afe  ungated AFE          104 registers  insertion 1.534 1.593 1.606 ns (at most 2.0)  skew 0.072 ns (at most 0.15)
+    clock_skew: slow clk_afe  whole clock          280 registers  insertion 1.534 1.587 1.606 ns  skew 0.072 ns (at most 0.15)  subtree means 0.019 ns apart (at most 0.05)
+    clock_skew: typ clk_afe  whole clock          280 registers  insertion 0.963 1.008 1.021 ns  skew 0.058 ns (at most 0.15)  subtree means 0.011 ns apart (at most 0.05)
+    clock_skew: PASS
+
+The ungated subtree's own skew rose from 0.036 to 0.072 ns, since the
+12-register branch stays early, within the 0.15 ns budget.
+
+The eleventh whole run (``signoff run`` on commit b042064, 15:26 to 16:11
+UTC on 24 December) gave ``SIGNOFF PASS tynset: 29 passed; not applicable:
+frozen, rebuilt, levels, faults, record`` and renewed ``runs/signoff.csv``.
+Every figure stayed within a few hundredths of a percent of the tenth
+run's: setup +1.0036 ns, hold +0.1200 ns, 88.66 mW, cell area 847,154 um2
+(22 um2 less), IR drop 0.69% (8.31 mV) on VDD and 0.42% (5.07 mV) on VSS,
+DRC and LVS clean. Every own check passed on its layout. Current density, not run on the tenth run's layout,
+read 59.0% of the limit at worst (Metal1 of a decap cell's VDD pin beside a
+rail, against 60.6% in release 1.2), and ``make droop-margin`` gave the
+same table as above: +0.139 ns at 1.031 V, zero at 1.024 V.
