@@ -249,3 +249,13 @@ design. A record of each run stands beside this table.
      - 0
      - 847,154
      - ``spare_droop.rst``
+   * - release 1.3 run, clean clone, release bars
+     - 90725c5
+     - sign-off, PASS; every own check passed
+     - +1.004
+     - 0
+     - +0.120
+     - 2
+     - 0
+     - 847,154
+     - ``release.rst``

@@ -1,6 +1,166 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+The release run rebuilt the chip from a clean clone of commit 90725c5 into an
+empty build folder, with the command::
+
+   make signoff RELEASE=1 THREADS=8
+
+It ran synthesis, every layout stage with the spare cell stage, the decap
+stage and the repair on the routed database with the AFE subtree balance,
+the GDS and the views, then ``signoff run signoff/tynset.toml --release``,
+then every own check with its planted fault and the hand-off package. It
+started at 16:32 UTC on 24 December and ended at 18:00 UTC, 88
+minutes in all, on a machine that ran the continuous integration and the
+eleventh whole run's own checks beside it for its first 15 minutes; its log
+ends with no error from make. The commit
+titled "Release 1.3" (tag ``v1.3``) adds only documents and this record to
+90725c5. Against release 1.2 it brings the spare cell stage
+(``flow/spare_cells.tcl``) and its map, the droop delay simulation and the
+droop margin check, the AFE subtree balance in the repair on the routed
+database, and the record that the eleventh whole run renewed, with the RTL,
+constraints and locked limits of release 1.2 (``spare_droop.rst``). The
+first release attempt, on commit 400072b, stopped at the clock skew check
+(``spare_droop.rst``).
+
+The layout came out as in the eleventh whole run: its ``final.def`` is
+equal byte for byte to that run's, the balance step took the same buffer
+from ``sg13g2_buf_16`` to ``sg13g2_buf_8``, and the repair added the same
+six delay cells. The record item passed 20 of 20, and every figure of the
+run's ``report.json`` equalled the eleventh run's except the RTL
+simulation's time.
+
+Sign-off
+~~~~~~~~
+
+.. code-block:: none
+
+    PASS  bench        17 of 17 items passed, 98 s
+    PASS  slack        63 of 63 items passed, 121 s
+    PASS  coverage     3 of 3 items passed, 135 s
+    PASS  clocks       27 of 27 items passed, 179 s
+    PASS  gatesim      24 of 24 items passed, 326 s
+    PASS  power        5 of 5 items passed, 410 s
+    PASS  ir           2 of 2 items passed, 577 s
+    PASS  mutants      2 of 2 items passed, 583 s
+    PASS  rtl          7 of 7 items passed, 624 s
+            note: not a full proof: 624 of 21423 compare points rest on 20000 random cycles (u_core.u_side_a.u_ffe.error_level[10], u_core.u_side_a.u_ffe.error_level[11], u_core.u_side_a.u_ffe.error_level[12] and 621 more)
+    PASS  routing      5 of 5 items passed, 670 s
+    PASS  drc          3 of 3 items passed, 1141 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  lvs          21 of 21 items passed, 1447 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS tynset: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 1.3
+   * - setup slack, slow corner (func and mbist; shift)
+     - +0.917 ns; +15.58 ns
+     - +1.004 ns; +15.66 ns
+   * - hold slack, fast corner, every mode
+     - +0.120 ns
+     - +0.120 ns
+   * - power at the virus draw (estimate on the SRAMs' typical view)
+     - 87.71 mW
+     - 88.66 mW
+   * - IR drop, VDD and VSS
+     - 0.49% and 0.41%
+     - 0.69% and 0.42%
+   * - standard-cell area (decap and fill not counted)
+     - 832,795 um2
+     - 847,154 um2, 11,322 um2 of it spare cells
+   * - logic cells, synthesized cells
+     - 41,143; 42,946
+     - 41,143; 42,946
+   * - spare cells
+     - none
+     - 40 clusters, 560 gates and flops and 160 ties
+   * - decap cells
+     - 76,229, 2.55 nF
+     - 75,335, 2.52 nF
+   * - coverage of lines and branches, mutants caught (all, control)
+     - 99.05%, 97.95%; 93%, 80%
+     - 99.05%, 97.95%; 93%, 80%
+
+The mutant survivors are those of release 1.2 (27, 33, 96, 100, 101 and
+104), and mutant 15 was again proved equivalent. Mutant 33's proof log
+again ends without a verdict under the sign-off's CPU-time limit of 20 s.
+
+Own checks
+~~~~~~~~~~
+
+.. code-block:: none
+
+    scan: PASS chain 0, 3368 bits arrive after exactly 3304 shifts
+    scan: PASS chain 1, 3369 bits arrive after exactly 3303 shifts
+    four_state: PASS 14 and 12 DAC frames, 9 and 7 valid decisions
+    reset_clear: PASS all 428 register signals known after the minimum rst_n with the clocks stopped
+    power: PASS idle 3.6840 mW is 6.84% of the power virus's 53.8583 mW, against at most 15%
+    utilization: left out as spare cells, 720 cells of 11322 um2 (spare_*)
+    utilization: PASS utilization 53.0% against at most 53%
+    utilization: 53.4% with the spare cells, which the target does not count
+    gate_bist: PASS sides A and B of build/tynset/views/tynset_chip.v, March C- finds no fault in the six SRAMs
+    gate_bist: PASS RTL, each of the 24 held read bits sets exactly its own SRAM's fail bit, and the clean runs pass
+    gate_bist: PASS build/tynset/views/tynset_chip.v, each of the 24 held read bits sets exactly its own SRAM's fail bit, and the clean runs pass
+    idle_clocks: PASS RTL, each side's gated clocks stop while it is inactive and run while it is active
+    idle_clocks: PASS build/tynset/views/tynset_chip.v, each side's gated clocks stop while it is inactive and run while it is active
+    clock_skew: PASS
+    current_density: PASS worst 59.0% of the limit at 1.25 times the virus draw, Metal1 on VDD at (491.298, 1742.243) in rails
+    decap_capacitance: PASS 9 runs of 6 cells in 2.1 s, table in build/checks/decap_capacitance/decap_capacitance.csv
+    spare_map: PASS 40 of 40 clusters hold the planned 18 cells (a21oi 1, buf 1, flop 2, inv 2, mux2 1, nand2 2, nand3 1, nor2 2, o21ai 1, tie 4, xor2 1)
+    spare_map: PASS 0 spare cells stand on an SRAM grown by 20 um, of 6 SRAMs
+    droop_delay: 50 passed, 0 failed
+    droop_margin: setup slack reaches 0 at 1.024 V, 56 mV below the slow corner
+    droop_margin: PASS setup slack 0.139 ns at the predicted 1.031 V
+    scan-shift: failed on the planted fault, as it must
+    four-state: failed on the planted fault, as it must
+    reset-clear: failed on the planted fault, as it must
+    idle-power: failed on the planted fault, as it must
+    utilization: failed on the planted fault, as it must
+    gate-bist: failed on the planted fault, as it must
+    bist-faults-rtl: failed on the planted fault, as it must
+    bist-faults: failed on the planted fault, as it must
+    idle-clocks-rtl: failed on the planted fault, as it must
+    idle-clocks: failed on the planted fault, as it must
+    clock-skew: failed on the planted fault, as it must
+    current-density: failed on the planted fault, as it must
+    decap-capacitance: failed on the planted fault, as it must
+    spare-map: failed on the planted fault, as it must
+    droop-delay: failed on the planted fault, as it must
+    droop-margin: failed on the planted fault, as it must
+    check: 8 passed, 0 failed (check-floorplan on build/tynset/placed.def)
+    check-floorplan-fails: the check failed both wrong floorplans, as it must
+    model: 66 passed, 0 failed
+    handoff: clock-to-output delays of 10 outputs rise from the fast view through the typical to the slow one
+    handoff: PASS 12 views in build/handoff, listed in MANIFEST.txt
+    handoff-fails: the package refused a missing view, as it must
+    handoff-fails: the package refused a fast view with the slow corner's delays, as it must
+    release: make signoff RELEASE=1 exit 0 after 5303 s
+
+Skipped or unchecked
+~~~~~~~~~~~~~~~~~~~~
+
+- The release bars leave out the kit's extra DRC rules for a design of over
+  10,000 cells; the eleventh whole run ran them on the same ``final.def``
+  and passed.
+- The sign-off RTL comparison left 624 of 21,423 compare points on 20,000
+  random cycles rather than a proof.
+- The droop margin is an estimate from static timing with simulated stage
+  delays, with 7 mV to spare against the plan's droop estimate
+  (``spare_droop.rst``).
+- The points of release 1.0's list below on pad-rule markers, antennas at
+  the pads, power, IR and delay-free gate simulation stand, and those of
+  release 1.2 on the reset sweep, the echo step assertion and the bench's
+  run time, listed in ``README.rst``.
+
 Release 1.2
 -----------
 

@@ -261,7 +261,9 @@ frozen, rebuilt, levels, faults, record`` and renewed ``runs/signoff.csv``.
 Every figure stayed within a few hundredths of a percent of the tenth
 run's: setup +1.0036 ns, hold +0.1200 ns, 88.66 mW, cell area 847,154 um2
 (22 um2 less), IR drop 0.69% (8.31 mV) on VDD and 0.42% (5.07 mV) on VSS,
-DRC and LVS clean. Every own check passed on its layout. Current density, not run on the tenth run's layout,
+DRC and LVS clean. Every own check passed on its layout and failed on its
+planted fault (``make checks checks-fail``), as did the floorplan check,
+the model check and the hand-off package. Current density, not run on the tenth run's layout,
 read 59.0% of the limit at worst (Metal1 of a decap cell's VDD pin beside a
 rail, against 60.6% in release 1.2), and ``make droop-margin`` gave the
 same table as above: +0.139 ns at 1.031 V, zero at 1.024 V.
