@@ -1443,7 +1443,9 @@ left open. The spare flops are not scan flops and are in no chain. Their
 low, and their clock pins take the clock of most registers around them, on
 the clock tree. A flop whose clock pin is tied is a register that no mode
 clocks, which the sign-off's timing fails, so the clock pins are connected
-instead (80 spare flops, 0.55 mW of clock power at the virus draw). Four of
+instead (80 spare flops, 0.55 mW of clock power at the virus draw). A fix
+that uses a spare flop then needs no new clock wire, which a metal-only
+change could route only with difficulty. Four of
 them joined the ungated AFE subtree. On the layout with spare cells the tree
 builder left the ungated AFE registers' mean arrival 0.051 ns before side A's
 gated ones at the slow corner, 1 ps over the *Clock tree budget*. The repair

@@ -29,6 +29,13 @@ and ``RESET_B`` low. The clock tree builds them in like other sinks (1,256
 tree cells against 1,180), with the flops still dont_touch. The early run
 then passed ``constrained`` with 26 of 26 items.
 
+The sign-off's notes on closing, as of its version 1.6d, say that spare
+flops and gates need no entry. On 24 December the early run was repeated
+with that version on a placed DEF of the current flow with only the spare
+flops' clock pins tied low (a scratch copy of ``flow/spare_cells.tcl``, not
+committed): it failed ``constrained`` as before, with "80 registers are
+clocked in no mode". The clock pins therefore stay connected.
+
 The stage reported, and the final layout holds, the plan exactly:
 
 .. code-block:: none
