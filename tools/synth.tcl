@@ -26,11 +26,16 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
+# register-level clock gates: an enable shared by at least CLOCK_GATE_MIN_BITS register bits becomes the kit's
+# integrated clock gate with a test enable (specification, Idle power and clock gating)
+set_clock_gating -cells sg13g2_slgcp_1 -min_bits $::env(CLOCK_GATE_MIN_BITS)
+
 # keep module paths in the flat names for placement regions and scan chains
 set_keep_hierarchy -all -across
 set_flatten_separator .
 
-# constraints
+# constraints, with the reset timed for synthesis (see the chip reset in the constraints)
+set ::tynset_synthesis 1
 read_sdc $::env(SYNTH_SDC)
 
 # keep the pads and the kit's clock gates, also where nothing reads them or their enable is constant
@@ -43,6 +48,7 @@ foreach cell [get_cells -hierarchical -filter {liberty_cell != ""}] {
 set_dont_touch $gates
 
 synthesize -stages $out/stages
+write_hints $out/hints
 
 # reports
 report_results > $out/results.txt

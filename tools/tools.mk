@@ -12,10 +12,10 @@ EQ_WALL_S := 1800
 # synthesis
 $(NETLIST): $(DESIGN_JSON) $(RTL_FILES) $(SYNTH_SDC) constraints/tynset_common.tcl tools/synth.tcl
 	@echo "synthesis: $(DESIGN_TOP) into $(SYNTH_DIR)"
-	@rm -rf $(SYNTH_DIR)/stages
+	@rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints
 	@mkdir -p $(SYNTH_DIR)
 	@SYNTH_DIR=$(SYNTH_DIR) DESIGN_TOP=$(DESIGN_TOP) SYNTH_SDC=$(SYNTH_SDC) \
-	SYNTH_THREADS=$(THREADS) RTL_FILES="$(RTL_FILES)" RTL_INCLUDES="$(RTL_INCLUDES)" \
+	SYNTH_THREADS=$(THREADS) CLOCK_GATE_MIN_BITS=$(CLOCK_GATE_MIN_BITS) RTL_FILES="$(RTL_FILES)" RTL_INCLUDES="$(RTL_INCLUDES)" \
 	STDCELL_LIB=$(STDCELL_LIB_SLOW) PAD_LIB=$(PAD_LIB_SLOW) SRAM_LIBS="$(SRAM_LIBS_SLOW)" \
 	TECH_LEF=$(TECH_LEF) STDCELL_LEF=$(STDCELL_LEF) PAD_LEF=$(PAD_LEF) SRAM_LEFS="$(SRAM_LEFS)" \
 	$(SYNTH) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
@@ -53,8 +53,8 @@ $(EQ_DIR)/in/net.v: $(EQ_LAYOUT) tools/eqcheck_netlist.tcl
 
 # equivalence: the job, with pad models in place of the pads' Liberty, so that held inputs reach the core
 $(EQ_DIR)/job.yaml: tools/eqcheck.yaml.in tools/eqcheck_pads.v $(EQ_DIR)/in/ref.v $(EQ_DIR)/in/net.v $(NETLIST)
-	@rm -rf $(EQ_DIR)/in/stages
-	@cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	@rm -rf $(EQ_DIR)/in/stages $(EQ_DIR)/in/hints
+	@cp -r $(SYNTH_DIR)/hints $(EQ_DIR)/in/hints
 	@cp tools/eqcheck_pads.v $(EQ_DIR)/in/pads.v
 	@sed -e 's|@TOP@|$(DESIGN_TOP)|g' -e 's|@LIBS@|$(subst $(space),$(comma) ,$(STDCELL_LIB_SLOW) $(SRAM_LIBS_SLOW))|' \
 	    -e 's|@THREADS@|$(THREADS)|' -e 's|@WALL@|$(EQ_WALL_S)|' $< > $@
