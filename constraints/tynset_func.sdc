@@ -45,7 +45,15 @@ set_output_delay -clock clk_ring -min 0.0 [get_ports {ring_dout alarm_a alarm_b}
 
 # chip reset
 # rst_n is asynchronous to every clock and only reaches the reset synchronizers, which release it on their own clock. One core period bounds the assertion path.
-set_max_delay -ignore_clock_latency 7.272 -from [get_ports rst_n]
+if {[info exists ::tynset_synthesis]} {
+    # Synthesis alone: synthesis turns a register's enable into a clock gate only where the register's clear is timed, and each
+    # domain's clear is the test bypass's choice between rst_n and the synchronizer. Timing rst_n and test_mode as inputs of
+    # clk_core in place of the delay bound lets the enables behind the synchronizers become clock gates. Layout and sign-off
+    # read the delay bound.
+    set_input_delay -clock clk_core 0.0 [get_ports {rst_n test_mode}]
+} else {
+    set_max_delay -ignore_clock_latency 7.272 -from [get_ports rst_n]
+}
 # Release is synchronized in each domain, so the pin has no hold relation to any clock.
 set_false_path -hold -from [get_ports rst_n]
 

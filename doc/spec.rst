@@ -232,6 +232,14 @@ Each SRAM clock pin must stay within 0.10 ns of the mean clock arrival of the
 registers that capture its port's DOUT, because the read leaves only about
 1.28 ns for the DOUT wire and the skew (see `SRAM timing`_).
 
+The registers behind a register-level clock gate (see `Register-level clock
+gates`_) belong to the subtree of the clock that reaches their gate, and the
+register skew and the spread between subtree means hold with them included.
+Each such gate is also a small subtree of its own. The mean insertion delay of
+its registers must stay within 0.10 ns of the mean of the subtree that it
+hangs on, so that no bank drifts toward the edge of the 0.15 ns register skew
+on its own. ``make clock-skew`` reports every gate against this limit.
+
 .. list-table:: Clock tree on the layout of the eleventh whole sign-off run, commit b042064 (``make clock-skew``)
    :header-rows: 1
 
@@ -1227,6 +1235,92 @@ Once inactive, the side starts no new pass or DAC frame, and ``dac_sync``
 stays low while it is stopped. Each gate's enable is formed in its own clock
 domain, from terms synchronized into it. In ``test_mode`` the gates are forced
 open.
+
+Register-level clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Inside and beside the side subtrees, synthesis turns the load condition of
+each register bank into an integrated clock gate (``sg13g2_slgcp_1``). A bank
+is the set of register bits that the RTL loads under one condition, such as a
+coefficient word, a delay-line stage or a settings word. The gate stands where
+the bank's enable multiplexers stood, and the RTL is unchanged. Every gate
+drives at most eight flops, the library's fanout limit, so a wider bank takes
+several gates on one enable. The equivalence checks read the gates as enables
+and prove the gated netlist against the RTL.
+
+A bank gets a gate when at least four bits share its enable. An open gate
+draws about 4.0 uW at the core clock (2.0 uW at its clock pin and 2.0 uW into
+its output), and a closed one 2.0 uW, by the kit's typical Liberty file. A
+flop's clock pin drew 5.2 uW at the virus draw in release 1.3. A gate over N
+flops that load in a share d of the cycles therefore saves about
+N x 5.2 x (1 - d) - 2.0 x (1 + d) uW. Even one rarely loaded flop would pay
+for its gate, but below four bits the saving no longer covers the gate's
+31 um2, its enable path and the extra sink in the clock tree. Banks of one to
+three bits keep their multiplexers.
+
+.. list-table:: Register-level gating by unit
+   :header-rows: 1
+
+   * - unit
+     - flops
+     - behind register-level gates
+     - left ungated
+   * - equalizer (``u_ffe``), each side
+     - 982
+     - 779
+     - filter and update products, which load in every cycle of a pass
+   * - impulse detector (``u_impulse``), each side
+     - 800
+     - 565
+     - product and limit pipelines
+   * - echo control (``u_echo``), each side
+     - 355
+     - 195 and 203
+     - pass counters and the residual pipeline
+   * - echo lanes (``u_lane0``, ``u_lane1``), each
+     - 286
+     - 0
+     - multipliers, accumulators and coefficient delay lines, which load in
+       every cycle of a pass
+   * - settings, status, snapshot and decision queues
+     - 382
+     - about 250
+     - counters and flags that load in every cycle, synchronizers
+   * - AFE ports, register ring, SRAM wrappers
+     - 660
+     - 0
+     - shift registers and read registers that load on every clock, and
+       words wider than their enable's fanout
+
+Synchronizer stages and the reset synchronizers are never gated, because a
+synchronizer must sample on every clock.
+
+Each gate drives its flops directly, without a buffer behind it, and the
+placer puts it among them. A gate of a side's bank hangs on that side's gated
+clock, behind the side gate, so a closed side gate also stops it. The gates of
+the settings, status, snapshot and queue banks hang on the ungated
+``clk_core``. The tree builder balances each gate's clock pin against the
+leaf buffers of the ungated registers, so the gate's delay takes the place of
+a leaf buffer's (see `Clock tree budget`_).
+
+The test enable (``SCE``) of every register-level gate is driven by
+``scan_en``. In ``shift`` every such gate is therefore open, and every flop
+takes the chain's data on every shift clock. In capture (``scan_en`` low,
+``test_mode`` high) the gates follow their enables as in functional use, so a
+closed gate holds its flops exactly as the design does. The four side gates
+keep ``test_mode``, which holds them open in shift and capture. The layout
+connects the test enables when it swaps in the scan flops, and removes the
+tie cells that synthesis left on them.
+
+The registers reset asynchronously, so a closed gate never holds a reset
+back. A bank that must load during a memory clear or a BIST run has those
+conditions in its own enable, which becomes the gate's enable unchanged. While
+a side gate is closed, the register-level gates behind it see a low clock, so
+their latches stay transparent and follow their enables, and the first edge
+after the side gate opens takes the enable of that cycle. The enable must
+settle before the clock rises at the gate, which is earlier than at the gate's
+flops by the gate's delay. The sign-off times this gating check in every mode
+at the slow and fast corners.
 
 Resets
 ------

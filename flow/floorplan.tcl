@@ -17,12 +17,14 @@ foreach inst [macro_instances] {
 }
 set grown_area [expr {$cell_area * $tree_repair_growth}]
 set core_side [expr {sqrt(($grown_area + $macro_area) / $core_utilization)}]
-set core_height [snap_up $core_side $row_height]
-set core_width [snap_up $core_height $site_width]
 stage_message [format "cells %.0f um2 with scan, %.0f um2 grown, macros %.0f um2" \
     $cell_area $grown_area $macro_area]
-stage_message [format "core %.2f x %.2f um at %.0f%% utilization" \
-    $core_width $core_height [expr {100 * $core_utilization}]]
+stage_message [format "this netlist would take a core of %.2f um at %.0f%% utilization" \
+    $core_side [expr {100 * $core_utilization}]]
+set core_height [snap_up $frozen_core_side $row_height]
+set core_width [snap_up $core_height $site_width]
+stage_message [format "core %.2f x %.2f um, the frozen outline, at %.1f%% utilization" \
+    $core_width $core_height [expr {100 * ($grown_area + $macro_area) / ($core_width * $core_height)}]]
 
 # Size the die
 set pad_offset [expr {$seal_ring_room + $bond_pad_size}]

@@ -43,6 +43,59 @@ dict for {name count} $swapped {
     stage_message [format "%6d %s" $count $name]
 }
 
+# Drive the test enable of every register-level clock gate from scan_en
+# Synthesis ties the test enable of the gates that it infers low through a
+# tie cell and buffers. In shift, scan_en opens every such gate, so that
+# every flop behind one takes the chain's data; in capture the gates follow
+# their enables. The four side gates keep test_mode. Buffers and ties that
+# drove only these pins go.
+set old_nets {}
+set register_gates 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    if {[regexp {^u_core\.u_gate_[a-z_]+\.u_cell$} [$inst getName]]} continue
+    set iterm [$inst findITerm SCE]
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+        dict set old_nets [$net getName] 1
+        $iterm disconnect
+    }
+    $iterm connect $scan_en
+    incr register_gates
+}
+set removed 0
+set pending [dict keys $old_nets]
+while {[llength $pending] > 0} {
+    set next {}
+    foreach name $pending {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        set loads 0
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } else {
+                incr loads
+            }
+        }
+        if {$loads > 0 || [llength [$net getBTerms]] > 0} continue
+        if {$driver ne "" && [regexp {^sg13g2_(buf|tielo)} [[$driver getMaster] getName]]} {
+            foreach iterm [$driver getITerms] {
+                set input [$iterm getNet]
+                if {$input ne "NULL" && ![$input isSpecial] && [$iterm isInputSignal]} {
+                    lappend next [$input getName]
+                }
+            }
+            odb::dbInst_destroy $driver
+            incr removed
+        }
+        odb::dbNet_destroy $net
+    }
+    set pending [lsort -unique $next]
+}
+stage_message "$register_gates register-level clock gates take scan_en as test enable; $removed buffers and ties that held them low removed"
+
 # Report sequential cells left without a scan twin
 set plain {}
 foreach inst [$block getInsts] {

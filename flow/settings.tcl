@@ -72,6 +72,10 @@ set hold_margin 0.08
 # whole run (826,463 against 756,109 um2), and 10% is taken.
 set core_utilization 0.53
 set tree_repair_growth 1.10
+# The outline was frozen at the RTL freeze: a 1587.6 um core in a 2328 um die,
+# sized by the rule above from the netlist of that time. A later netlist keeps
+# it, and the floorplan reports the utilization that the rule would give.
+set frozen_core_side 1587.6
 
 # Pad ring
 # The seal ring and the bond pads (70 um each) lie between the die edge and

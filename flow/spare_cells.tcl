@@ -180,6 +180,20 @@ proc build_cluster {prefix x y clock} {
     return $built
 }
 
+# The clock above a register-level clock gate
+# A spare flop must keep its clock when it is used, so it never hangs behind
+# a gate that a register's enable closes.
+proc free_clock {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && ![regexp {^u_core\.u_gate_} [$inst getName]]} {
+            return [free_clock [[$inst findITerm CLK] getNet]]
+        }
+    }
+    return $net
+}
+
 # The clock of most registers in a part, before the tree, or else that of
 # the register nearest to the cluster
 proc part_clock {part x y} {
@@ -187,7 +201,7 @@ proc part_clock {part x y} {
     foreach place $part {
         set iterm [[lindex $place 2] findITerm CLK]
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-        dict incr counts [[$iterm getNet] getId]
+        dict incr counts [[free_clock [$iterm getNet]] getId]
     }
     if {[dict size $counts] > 0} {
         set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
@@ -200,7 +214,7 @@ proc part_clock {part x y} {
         lassign [centre $inst] register_x register_y
         set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
         if {$nearest eq "" || $distance < [lindex $nearest 0]} {
-            set nearest [list $distance [$iterm getNet]]
+            set nearest [list $distance [free_clock [$iterm getNet]]]
         }
     }
     if {$nearest eq ""} {
