@@ -26,9 +26,17 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-# register-level clock gates: an enable shared by at least CLOCK_GATE_MIN_BITS register bits becomes the kit's
-# integrated clock gate with a test enable (specification, Idle power and clock gating)
-set_clock_gating -cells sg13g2_slgcp_1 -min_bits $::env(CLOCK_GATE_MIN_BITS)
+# register-level clock gates
+# An enable shared by four register bits or more becomes the kit's integrated clock gate (specification,
+# Register-level clock gates). The echo control's pass counters load in nearly every cycle of a pass, where a
+# gate costs more than it saves, so they keep their multiplexers.
+set ungated {}
+foreach side {a b} {
+    foreach register {hist_address read_cycles tap_address since_start} {
+        lappend ungated u_core/u_side_$side/u_echo/$register
+    }
+}
+set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4 -except $ungated
 
 # keep module paths in the flat names for placement regions and scan chains
 set_keep_hierarchy -all -across
@@ -47,7 +55,9 @@ foreach cell [get_cells -hierarchical -filter {liberty_cell != ""}] {
 }
 set_dont_touch $gates
 
-synthesize -stages $out/stages
+# A weight on power puts each enable's bank behind one gate, with a tree behind it, in place of a gate for every
+# eight flops
+synthesize -stages $out/stages -power 1
 write_hints $out/hints
 
 # reports

@@ -15,12 +15,13 @@ $(NETLIST): $(DESIGN_JSON) $(RTL_FILES) $(SYNTH_SDC) constraints/tynset_common.t
 	@rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints
 	@mkdir -p $(SYNTH_DIR)
 	@SYNTH_DIR=$(SYNTH_DIR) DESIGN_TOP=$(DESIGN_TOP) SYNTH_SDC=$(SYNTH_SDC) \
-	SYNTH_THREADS=$(THREADS) CLOCK_GATE_MIN_BITS=$(CLOCK_GATE_MIN_BITS) RTL_FILES="$(RTL_FILES)" RTL_INCLUDES="$(RTL_INCLUDES)" \
+	SYNTH_THREADS=$(THREADS) RTL_FILES="$(RTL_FILES)" RTL_INCLUDES="$(RTL_INCLUDES)" \
 	STDCELL_LIB=$(STDCELL_LIB_SLOW) PAD_LIB=$(PAD_LIB_SLOW) SRAM_LIBS="$(SRAM_LIBS_SLOW)" \
 	TECH_LEF=$(TECH_LEF) STDCELL_LEF=$(STDCELL_LEF) PAD_LEF=$(PAD_LEF) SRAM_LEFS="$(SRAM_LEFS)" \
 	$(SYNTH) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E "FLOW-04[0-2]" $(SYNTH_DIR)/synth.log || true
 	@if grep -E "SDC-002" $(SYNTH_DIR)/synth.log; then echo "synthesis: a constraint could not be applied"; rm -f $@; exit 1; fi
+	@if grep -E "SEQ-012" $(SYNTH_DIR)/synth.log; then echo "synthesis: a clock gating exception names no register"; rm -f $@; exit 1; fi
 
 # constraint check, one session per mode
 define check_mode
