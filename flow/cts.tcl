@@ -155,7 +155,10 @@ foreach clock [all_clocks] {
     create_clock -name $name -period [get_property $clock period] [get_pins u_pad_$name/p2c]
 }
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15
+# The register-level gates' subtrees end later than the leaf buffers beside
+# them. Built to the budget's 0.15 ns, routing left 0.175 ns across clk_core
+# and its subtree means 0.054 ns apart, so the tree is built to 0.10 ns.
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.10
 foreach blockage $blockages {
     odb::dbBlockage_destroy $blockage
 }

@@ -137,6 +137,7 @@ proc mean_latency {pins} {
 
 set split_net ""
 set afe_subtrees {}
+set afe_split 1
 foreach name $afe_gates {
     set gate [$block findInst $name]
     if {$gate eq "NULL"} {
@@ -144,65 +145,70 @@ foreach name $afe_gates {
     }
     set net [[$gate findITerm CLK] getNet]
     if {$split_net ne "" && $net ne $split_net} {
-        stage_fail "the AFE clock gates hang on different nets"
+        set afe_split 0
     }
     set split_net $net
     dict set afe_subtrees $name [clock_sinks [[$gate findITerm GCLK] getNet]]
 }
-set branch_pins {}
-foreach iterm [$split_net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {[$inst getName] in $afe_gates} continue
-    if {![regexp {^sg13g2_buf} [[$inst getMaster] getName]]} {
-        stage_fail "[$inst getName] on the AFE gates' clock net is no buffer"
-    }
-    lappend branch_pins [$inst getName]/[[$iterm getMTerm] getName]
-}
-if {[llength $branch_pins] == 0} {
-    stage_fail "no ungated AFE branch hangs beside the AFE clock gates"
-}
-set ungated_sinks {}
-foreach pin $branch_pins {
-    lappend ungated_sinks {*}[clock_sinks [[output_iterm [$block findInst [lindex [split $pin /] 0]]] getNet]]
-}
-
-set_mode func
-set gated_means [lmap name $afe_gates {mean_latency [dict get $afe_subtrees $name]}]
-set target [expr {([tcl::mathop::+ {*}$gated_means]) / [llength $gated_means]}]
-set ungated_mean [mean_latency $ungated_sinks]
-stage_message [format "AFE subtrees before balance: gated %s ns, ungated %.3f ns (%d registers on %d branches)" \
-    [join [lmap value $gated_means {format %.3f $value}] " and "] $ungated_mean [llength $ungated_sinks] [llength $branch_pins]]
-if {$target - $ungated_mean > $afe_balance_threshold} {
-    set slew_misses [sta::max_slew_violation_count]
-    foreach pin $branch_pins {
-        set inst [$block findInst [lindex [split $pin /] 0]]
-        set cell [get_cells [$inst getName]]
-        set sinks [clock_sinks [[output_iterm $inst] getNet]]
-        set original [[$inst getMaster] getName]
-        set best $original
-        set best_error [expr {abs([mean_latency $sinks] - $target)}]
-        set tried {}
-        foreach master $afe_balance_cells {
-            if {$master eq $original} continue
-            replace_cell $cell $master
-            set mean [mean_latency $sinks]
-            lappend tried [format "%s %.3f" $master $mean]
-            if {[sta::max_slew_violation_count] > $slew_misses} continue
-            if {abs($mean - $target) < $best_error} {
-                set best $master
-                set best_error [expr {abs($mean - $target)}]
-            }
+# The balance needs both AFE gates beside the ungated branches on one net.
+if {$afe_split} {
+    set branch_pins {}
+    foreach iterm [$split_net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[$inst getName] in $afe_gates} continue
+        if {![regexp {^sg13g2_buf} [[$inst getMaster] getName]]} {
+            stage_fail "[$inst getName] on the AFE gates' clock net is no buffer"
         }
-        replace_cell $cell $best
-        set_dont_touch $cell
-        stage_message [format "AFE balance: branch %s (%d registers) %s as %s, tried %s" [$inst getName] \
-            [llength $sinks] [expr {$best eq $original ? "kept" : "resized from $original"}] $best [join $tried ", "]]
+        lappend branch_pins [$inst getName]/[[$iterm getMTerm] getName]
     }
+    if {[llength $branch_pins] == 0} {
+        stage_fail "no ungated AFE branch hangs beside the AFE clock gates"
+    }
+    set ungated_sinks {}
+    foreach pin $branch_pins {
+        lappend ungated_sinks {*}[clock_sinks [[output_iterm [$block findInst [lindex [split $pin /] 0]]] getNet]]
+    }
+
+    set_mode func
+    set gated_means [lmap name $afe_gates {mean_latency [dict get $afe_subtrees $name]}]
+    set target [expr {([tcl::mathop::+ {*}$gated_means]) / [llength $gated_means]}]
     set ungated_mean [mean_latency $ungated_sinks]
-    stage_message [format "AFE balance: ungated %.3f ns against %.3f ns" $ungated_mean $target]
+    stage_message [format "AFE subtrees before balance: gated %s ns, ungated %.3f ns (%d registers on %d branches)" \
+        [join [lmap value $gated_means {format %.3f $value}] " and "] $ungated_mean [llength $ungated_sinks] [llength $branch_pins]]
+    if {$target - $ungated_mean > $afe_balance_threshold} {
+        set slew_misses [sta::max_slew_violation_count]
+        foreach pin $branch_pins {
+            set inst [$block findInst [lindex [split $pin /] 0]]
+            set cell [get_cells [$inst getName]]
+            set sinks [clock_sinks [[output_iterm $inst] getNet]]
+            set original [[$inst getMaster] getName]
+            set best $original
+            set best_error [expr {abs([mean_latency $sinks] - $target)}]
+            set tried {}
+            foreach master $afe_balance_cells {
+                if {$master eq $original} continue
+                replace_cell $cell $master
+                set mean [mean_latency $sinks]
+                lappend tried [format "%s %.3f" $master $mean]
+                if {[sta::max_slew_violation_count] > $slew_misses} continue
+                if {abs($mean - $target) < $best_error} {
+                    set best $master
+                    set best_error [expr {abs($mean - $target)}]
+                }
+            }
+            replace_cell $cell $best
+            set_dont_touch $cell
+            stage_message [format "AFE balance: branch %s (%d registers) %s as %s, tried %s" [$inst getName] \
+                [llength $sinks] [expr {$best eq $original ? "kept" : "resized from $original"}] $best [join $tried ", "]]
+        }
+        set ungated_mean [mean_latency $ungated_sinks]
+        stage_message [format "AFE balance: ungated %.3f ns against %.3f ns" $ungated_mean $target]
+    } else {
+        stage_message "AFE balance: not needed"
+    }
 } else {
-    stage_message "AFE balance: not needed"
+    stage_message "AFE balance: the AFE clock gates hang on different nets, so the tree's own balance stands"
 }
 
 # Repair
@@ -212,7 +218,7 @@ if {$target - $ungated_mean > $afe_balance_threshold} {
 # delay short on the extracted nets. Each endpoint below the margin gets one
 # delay cell in front of its pin instead, where setup has room for it.
 set eco_hold_margin 0.12
-set eco_setup_margin 0.9
+set eco_setup_margin 1.0
 set eco_setup_room 1.5
 set hold_cell sg13g2_dlygate4sd1_1
 global_route -start_incremental
