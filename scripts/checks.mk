@@ -9,7 +9,7 @@ CHECK_LIBS = STDCELL_LIB_SLOW=$(STDCELL_LIB_SLOW) PAD_LIB_SLOW=$(PAD_LIB_SLOW) T
 SCAN_SHIFT = SCAN_NETLIST=$(CHECK_NETLIST) SCAN_CHAINS=$(LAYOUT_DIR)/scan_chains.txt $(CHECK_LIBS) scripts/scan_shift.sh
 GATE_BIST = GATE_BIST_NETLIST=$(CHECK_NETLIST) $(CHECK_LIBS) scripts/gate_bist.sh
 IDLE_CLOCKS = IDLE_CLOCKS_NETLIST=$(CHECK_NETLIST) $(CHECK_LIBS) scripts/idle_clocks.sh
-FOUR_STATE = FOUR_STATE_SIM="$(FOUR_STATE_SIM)" scripts/four_state.sh
+FOUR_STATE = FOUR_STATE_SIM="$(FOUR_STATE_SIM)" FOUR_STATE_NETLIST=$(CHECK_NETLIST) $(CHECK_LIBS) scripts/four_state.sh
 RESET_CLEAR = RESET_CLEAR_SIM="$(RESET_CLEAR_SIM)" STDCELL_LIB_SLOW=$(STDCELL_LIB_SLOW) PAD_LIB_SLOW=$(PAD_LIB_SLOW) \
   scripts/reset_clear.sh
 IDLE_POWER = LAYOUT_DIR=$(LAYOUT_DIR) OPENROAD=$(OPENROAD) $(CHECK_LIBS) scripts/idle_power.sh
@@ -107,6 +107,7 @@ idle-clocks-fails:
 
 clock-skew-fails:
 	$(call must_fail,clock-skew,$(CLOCK_SKEW) --dir $(CHECK_DIR)/clock_skew_fault,^clock_skew: FAIL .*side A gated core skew)
+	$(call must_fail,clock-skew-gate,$(CLOCK_SKEW) --gate-fault --dir $(CHECK_DIR)/clock_skew_gate_fault,^clock_skew: missed at slow register-level gate u_core.u_side_a.* offset)
 
 current-density-fails:
 	$(call must_fail,current-density,$(CURRENT_DENSITY) --dir $(CHECK_DIR)/current_density_fault,^current_density: FAIL Metal1 on V(DD|SS): .* at 1.25 times the virus draw)

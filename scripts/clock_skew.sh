@@ -11,10 +11,13 @@ threads=${THREADS:-4}
 openroad=${OPENROAD:-openroad}
 corners="slow typ"
 fault=0
+gate_fault=0
 
 usage() {
-    echo "usage: $0 [--def FILE] [--dir DIR] [--time-limit SECONDS] [--fault]"
-    echo "  --fault  slows one leaf buffer of side A's core subtree by 0.3 ns, which must fail"
+    echo "usage: $0 [--def FILE] [--dir DIR] [--time-limit SECONDS] [--gate-fault] [--fault]"
+    echo "  --fault       slows one leaf buffer of side A's core subtree by 0.3 ns, which must fail"
+    echo "  --gate-fault  with --fault, slows side A's largest register-level gate in the core"
+    echo "                subtree by 0.25 ns instead"
 }
 
 while [ $# -gt 0 ]; do
@@ -23,10 +26,12 @@ while [ $# -gt 0 ]; do
         --dir) work=$2; shift 2 ;;
         --time-limit) time_limit=$2; shift 2 ;;
         --fault) fault=1; shift ;;
+        --gate-fault) gate_fault=1; shift ;;
         -h|--help) usage; exit 0 ;;
         *) usage; exit 2 ;;
     esac
 done
+[ $fault -eq 1 ] && [ $gate_fault -eq 1 ] && fault=gate
 
 give_up() {
     echo "clock_skew: FAIL $1"
@@ -48,6 +53,7 @@ misses=()
 for corner in $corners; do
     log=$work/$corner.log
     echo "clock_skew: extracting and timing the $corner corner"
+    rm -f "$work/register_gates_$corner.rpt"
     SKEW_CORNER=$corner SKEW_DEF=$def_file SKEW_DIR=$work SKEW_FAULT=$fault THREADS=$threads \
         timeout "$time_limit" "$openroad" -exit -no_splash -threads "$threads" "$script" > "$log" 2>&1
     status=$?
@@ -64,6 +70,7 @@ for corner in $corners; do
     if [ "$missed" -gt 0 ] && [ $status -eq 0 ]; then
         give_up "the $corner run missed $missed limits but stopped with status 0, see $log"
     fi
+    [ -f "$work/register_gates_$corner.rpt" ] || give_up "the $corner run wrote no register-level gate report, see $log"
     listed=$(grep -c "^clock_skew: $corner MISS " "$log")
     [ "$listed" -eq "$missed" ] || give_up "the $corner run counts $missed misses but lists $listed, see $log"
     while IFS= read -r line; do

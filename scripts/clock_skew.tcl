@@ -24,6 +24,7 @@ set clock_budget {
 }
 set lockup_budget {slow 3.2 typ 2.1}
 set sram_budget 0.10
+set register_gate_budget 0.10
 
 set subtrees {
     core_a {clock clk_core name "side A gated core"}
@@ -77,23 +78,27 @@ read_def $def_file
 set block [ord::get_db_block]
 
 # Walk each clock from its pad
-# A clock gate starts the subtree that it names, and an inverter turns the
-# active edge. Every other load must be a known sink, so that no register
-# drops out of the count unseen.
+# A side clock gate starts the subtree that it names, and an inverter turns
+# the active edge. A register-level gate stays in the subtree that reaches
+# it, and its registers and buffers are tagged with its name. Every other
+# load must be a known sink, so that no register drops out of the count
+# unseen.
 set sinks {}
 set tree_buffers {}
 set gates_seen {}
+set register_gates {}
+set gate_buffers {}
 set unknown {}
 foreach {clock subtree} $ungated {
     set pad [$block findInst u_pad_$clock]
     if {$pad eq "NULL"} {
         skew_fail "pad u_pad_$clock is missing"
     }
-    set queue [list [list [[$pad findITerm p2c] getNet] $subtree 0 u_pad_$clock]]
+    set queue [list [list [[$pad findITerm p2c] getNet] $subtree 0 u_pad_$clock ""]]
     set visited {}
     while {[llength $queue] > 0} {
         set queue [lassign $queue entry]
-        lassign $entry net subtree inverted driver
+        lassign $entry net subtree inverted driver gate
         if {$net eq "NULL" || [dict exists $visited [$net getId]]} continue
         dict set visited [$net getId] 1
         foreach iterm [$net getITerms] {
@@ -103,26 +108,32 @@ foreach {clock subtree} $ungated {
             set master [[$inst getMaster] getName]
             set pin [[$iterm getMTerm] getName]
             if {[$inst findITerm GCLK] ne "NULL" && $pin eq "CLK"} {
-                if {![dict exists $clock_gates $name]} {
-                    lappend unknown "clock gate $name"
-                    continue
+                if {[dict exists $clock_gates $name]} {
+                    dict set gates_seen $name $clock
+                    lappend queue [list [[$inst findITerm GCLK] getNet] [dict get $clock_gates $name] $inverted $name ""]
+                } elseif {[string match sg13g2_slgcp_* $master]} {
+                    dict set register_gates $name $subtree
+                    lappend queue [list [[$inst findITerm GCLK] getNet] $subtree $inverted $name $name]
+                } else {
+                    lappend unknown "clock gate $name ($master)"
                 }
-                dict set gates_seen $name $clock
-                lappend queue [list [[$inst findITerm GCLK] getNet] [dict get $clock_gates $name] $inverted $name]
             } elseif {[regexp {^sg13g2_(buf|dlygate|inv)} $master]} {
                 dict lappend tree_buffers $subtree $name
+                if {$gate ne ""} {
+                    dict lappend gate_buffers $gate $name
+                }
                 set next [expr {[string match sg13g2_inv* $master] ? !$inverted : $inverted}]
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal]} {
-                        lappend queue [list [$output getNet] $subtree $next $name]
+                        lappend queue [list [$output getNet] $subtree $next $name $gate]
                     }
                 }
             } elseif {[[$inst getMaster] isBlock] && $pin in {A_CLK B_CLK}} {
-                lappend sinks [list $name/$pin sram $clock $subtree [expr {$inverted ? "fall" : "rise"}] $driver]
+                lappend sinks [list $name/$pin sram $clock $subtree [expr {$inverted ? "fall" : "rise"}] $driver $gate]
             } elseif {$pin eq "CLK"} {
-                lappend sinks [list $name/$pin register $clock $subtree [expr {$inverted ? "fall" : "rise"}] $driver]
+                lappend sinks [list $name/$pin register $clock $subtree [expr {$inverted ? "fall" : "rise"}] $driver $gate]
             } elseif {$pin eq "GATE_N"} {
-                lappend sinks [list $name/$pin lockup $clock $subtree [expr {$inverted ? "rise" : "fall"}] $driver]
+                lappend sinks [list $name/$pin lockup $clock $subtree [expr {$inverted ? "rise" : "fall"}] $driver $gate]
             } else {
                 lappend unknown "$name/$pin ($master)"
             }
@@ -154,6 +165,21 @@ foreach subtree [dict keys $subtrees] {
 }
 puts "clock_skew: [llength $sinks] clock sinks behind [llength [concat {*}[dict values $tree_buffers]]] tree buffers"
 
+# Count the registers behind each register-level gate
+set gate_registers {}
+foreach sink $sinks {
+    lassign $sink pin kind clock subtree edge driver gate
+    if {$gate ne "" && $kind ne "lockup"} {
+        dict incr gate_registers $gate
+    }
+}
+foreach gate [dict keys $register_gates] {
+    if {![dict exists $gate_registers $gate]} {
+        skew_fail "register-level gate $gate reaches no register"
+    }
+}
+puts "clock_skew: [dict size $register_gates] register-level gates before [tcl::mathop::+ 0 {*}[dict values $gate_registers]] registers, with [llength [concat {*}[dict values $gate_buffers]]] buffers of their own"
+
 # Extract the parasitics
 file mkdir $work_dir
 extract_parasitics -ext_model_file $rules_file
@@ -179,12 +205,30 @@ report_clock_skew
 
 # Plant the fault
 # The leaf buffer of side A's core subtree that drives the most registers
-# gets 0.3 ns more delay on both edges.
-if {$fault} {
+# gets 0.3 ns more delay on both edges. The gate fault gives side A's
+# register-level gate with the most registers 0.25 ns more instead, which
+# moves its registers well past the 0.10 ns limit on their offset.
+if {$fault eq "gate"} {
+    set gate_sinks {}
+    dict for {gate subtree} $register_gates {
+        if {$subtree eq "core_a"} {
+            dict set gate_sinks $gate [dict get $gate_registers $gate]
+        }
+    }
+    if {[dict size $gate_sinks] == 0} {
+        skew_fail "side A's gated core has no register-level gate to plant the fault on"
+    }
+    set gate [lindex [lsort -stride 2 -index 1 -integer -decreasing [lsort -stride 2 $gate_sinks]] 0]
+    set edge [lindex [get_timing_edges -from $gate/CLK -to $gate/GCLK] 0]
+    foreach transition {rise fall} {
+        set_assigned_delay -cell -$transition -from $gate/CLK -to $gate/GCLK [expr {[get_property $edge delay_max_$transition] + 0.25}]
+    }
+    puts "clock_skew: fault planted, register-level gate $gate before [dict get $gate_sinks $gate] registers is 0.25 ns slower"
+} elseif {$fault} {
     set leaf_sinks {}
     foreach sink $sinks {
-        lassign $sink pin kind clock subtree edge driver
-        if {$subtree eq "core_a" && $kind eq "register" && $driver in [dict get $tree_buffers core_a]} {
+        lassign $sink pin kind clock subtree edge driver gate
+        if {$subtree eq "core_a" && $kind eq "register" && $gate eq "" && $driver in [dict get $tree_buffers core_a]} {
             dict incr leaf_sinks $driver
         }
     }
@@ -250,6 +294,7 @@ proc register_latencies {clock subtree} {
 }
 
 # Check each subtree and each clock
+set subtree_means {}
 foreach {clock limits} $clock_budget {
     set insertion_limit [dict get $limits insertion $corner]
     set means {}
@@ -260,6 +305,7 @@ foreach {clock limits} $clock_budget {
         set values [register_latencies $clock $subtree]
         lassign [spread $values] low mean high skew
         lappend means $mean
+        dict set subtree_means $subtree $mean
         puts [format "clock_skew: %s %-8s %-18s %5d registers  insertion %.3f %.3f %.3f ns (at most %.1f)  skew %.3f ns (at most %.2f)" \
             $corner $clock $name [llength $values] $low $mean $high $insertion_limit $skew $skew_limit]
         judge $skew $skew_limit "$clock $name skew"
@@ -312,6 +358,46 @@ foreach sink $sinks {
     puts [format "clock_skew: %s %-8s SRAM %-40s %.3f ns, its %3d capture registers %.3f ns on average (apart at most %.2f)" \
         $corner $clock $pin $own [llength $capture] $mean $sram_budget]
     judge [expr {abs($own - $mean)}] $sram_budget "$pin against its capture registers"
+}
+
+# Check each register-level gate against its subtree
+# Its offset is taken from the mean of the whole subtree, its own registers
+# included.
+set report_file $work_dir/register_gates_$corner.rpt
+set report [open $report_file w]
+puts $report "# Register-level clock gates at the $corner corner, written by scripts/clock_skew.tcl from $def_file"
+puts $report [format "# offset of each gate's register mean from its subtree mean, at most %.2f ns" $register_gate_budget]
+puts $report [format "%-56s %-8s %-18s %9s %9s %9s %9s %9s %12s %9s" gate clock subtree registers earliest_ns mean_ns latest_ns skew_ns subtree_ns offset_ns]
+set gate_latencies {}
+foreach sink $sinks {
+    lassign $sink pin kind clock subtree edge driver gate
+    if {$gate ne "" && $kind ne "lockup"} {
+        dict lappend gate_latencies $gate [dict get $latencies $pin]
+    }
+}
+set worst_offset ""
+set worst_gate ""
+foreach gate [lsort [dict keys $register_gates]] {
+    set subtree [dict get $register_gates $gate]
+    set clock [dict get $subtrees $subtree clock]
+    set subtree_mean [dict get $subtree_means $subtree]
+    set values [dict get $gate_latencies $gate]
+    lassign [spread $values] low mean high skew
+    set offset [expr {$mean - $subtree_mean}]
+    puts $report [format "%-56s %-8s %-18s %9d %9.3f %9.3f %9.3f %9.3f %12.3f %9.3f" \
+        $gate $clock [dict get $subtrees $subtree name] [llength $values] $low $mean $high $skew $subtree_mean $offset]
+    if {$worst_gate eq "" || abs($offset) > abs($worst_offset)} {
+        set worst_offset $offset
+        set worst_gate $gate
+    }
+    judge [expr {abs($offset)}] $register_gate_budget "register-level gate $gate offset from the [dict get $subtrees $subtree name] mean"
+}
+close $report
+if {$worst_gate eq ""} {
+    puts "clock_skew: $corner register-level gates    0, report in $report_file"
+} else {
+    puts [format "clock_skew: %s register-level gates %4d, worst offset %+.3f ns at %s (at most %.2f apart), report in %s" \
+        $corner [dict size $register_gates] $worst_offset $worst_gate $register_gate_budget $report_file]
 }
 
 puts "clock_skew: $corner corner, $missed of $checked limits missed"

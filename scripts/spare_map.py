@@ -16,6 +16,8 @@ SPARE_NAME = re.compile(r"spare_(.+)_(\d+)_([a-z0-9]+)_(\d+)$")
 TIE_NET = re.compile(r"spare_(.+)_(\d+)_tie_(\d+)_low$")
 PLACEMENT = re.compile(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)")
 CONNECTION = re.compile(r"\( (\S+) (\S+) \)")
+SIDE_GATE = re.compile(r"u_core\.u_gate_(core|afe)_([ab])\.u_cell$")
+CLOCK_PASSING = re.compile(r"sg13g2_(buf|inv)_\d+$")
 GROUP_COLOURS = [(230, 70, 70), (245, 150, 40), (235, 225, 60), (70, 190, 90), (70, 150, 245),
                  (200, 100, 230), (60, 210, 210), (240, 130, 180)]
 
@@ -147,14 +149,14 @@ def read_def(path):
         else:
             raise Unparsed(f"component: {' '.join(words[:8])}")
 
-    # Nets with a spare pin, in full
+    # Nets and their pins
     nets = {}
     name = None
     wiring = ""
     pins = False
 
     def keep():
-        if name is not None and "spare_" in wiring:
+        if name is not None:
             pairs = wiring.replace(";", " ")
             found = CONNECTION.findall(pairs)
             if CONNECTION.sub("", pairs).strip():
@@ -189,6 +191,45 @@ def outline(component, masters, units):
     if orient in ("E", "W", "FE", "FW"):
         width, height = height, width
     return x, y, x + round(width * units), y + round(height * units)
+
+
+def trace_clock(instance, pin, nets, pin_nets, masters_of, masters):
+    def direction(inst, term):
+        return masters.get(masters_of.get(inst), {}).get("pins", {}).get(term, {}).get("direction")
+
+    gates = []
+    seen = set()
+    while True:
+        net = pin_nets.get((instance, pin))
+        if net is None:
+            return None, f"{instance} {pin} is on no net"
+        if net in seen:
+            return None, f"loops at net {net}"
+        seen.add(net)
+        drivers = [(inst, term) for inst, term in nets[net] if inst == "PIN" or direction(inst, term) == "OUTPUT"]
+        if len(drivers) != 1:
+            return None, f"net {net} has {len(drivers)} drivers"
+        inst, term = drivers[0]
+        master = "PIN" if inst == "PIN" else masters_of[inst]
+        # Name the clock by its port
+        # The pad's own net to the bond pad is a special net, so the pad
+        # instance (u_pad_PORT) gives the port's name.
+        if inst == "PIN" or masters[master]["class"].startswith("PAD"):
+            root = term if inst == "PIN" else re.sub(r"^u_pad_", "", inst)
+            if not gates:
+                return f"ungated {root}", None
+            return f"side {SIDE_GATE.match(gates[0]).group(2).upper()} gated {root}", None
+        if master == "sg13g2_slgcp_1":
+            if not gates and not SIDE_GATE.match(inst):
+                return None, f"behind the register-level clock gate {inst}"
+            gates.append(inst)
+            instance, pin = inst, "CLK"
+            continue
+        if not CLOCK_PASSING.match(master):
+            return None, f"reaches {inst} ({master}) on net {net}"
+        instance = inst
+        pin = next(name for name, view in masters[master]["pins"].items()
+                   if view["direction"] == "INPUT" and view["use"] == "SIGNAL")
 
 
 def main():
@@ -263,8 +304,9 @@ def main():
     for row in rows:
         if sites.get(row[0], {}).get("size") is None:
             give_up(f"row site {row[0]} is in no LEF")
+    spare_nets = sum(any(inst.startswith("spare_") for inst, _ in pins) for pins in nets.values())
     print(f"spare_map: {len(masters)} masters, {len(rows)} rows, {len(components)} components,"
-          f" {len(nets)} nets with spare pins, read in {time.time() - started:.1f} s")
+          f" {len(nets)} nets, {spare_nets} with spare pins, read in {time.time() - started:.1f} s")
 
     # Sort the spare cells into clusters
     clusters = {}
@@ -455,6 +497,31 @@ def main():
     verdict(flops > 0 and not bad_clocks,
             f"{flops - len(bad_clocks)} of {flops} spare flops clocked from {len(clocks)} clock nets,"
             f" {len(bad_clocks)} from elsewhere")
+
+    # Trace each spare flop's clock to its gate or pad
+    # A register-level clock gate closes with its own bank's enable, so a
+    # spare flop behind one would lose its clock whenever that bank idles.
+    masters_of = {component[0]: component[1] for component in components}
+    sources = Counter()
+    gated_flops = []
+    untraced = []
+    for key, members in clusters.items():
+        for kind, component in members:
+            if kind != "flop":
+                continue
+            source, problem = trace_clock(component[0], "CLK", nets, pin_nets, masters_of, masters)
+            if problem:
+                (gated_flops if problem.startswith("behind") else untraced).append(f"{component[0]} {problem}")
+                failing.add(key)
+            else:
+                sources[source] += 1
+    for source, count in sorted(sources.items()):
+        print(f"spare_map:   {count:>3} spare flops on {source}")
+    for line in (gated_flops[:8] + untraced[:8]):
+        print(f"spare_map:   {line}")
+    verdict(flops > 0 and not gated_flops and not untraced,
+            f"{sum(sources.values())} of {flops} spare flops take a clock that no register-level clock gate stops,"
+            f" {len(gated_flops)} behind one, {len(untraced)} not traced")
 
     # Measure the spread
     spreads = {}

@@ -10,7 +10,7 @@ module four_state_tb;
   localparam realtime RESET_START = 50.0;
   localparam realtime RESET_LENGTH = 200.0;
   localparam int RING_CYCLES = 300;
-  localparam int SIGNALS = 14;
+  localparam int OUTPUTS = 10;
 
   logic clk_core = 1'b0;
   logic clk_afe = 1'b0;
@@ -39,12 +39,9 @@ module four_state_tb;
   logic [31:0] response;
   bit checking = 1'b0;
   bit running = 1'b1;
-  int unknown_count [SIGNALS];
-  realtime first_unknown [SIGNALS];
-  string names [SIGNALS] = '{
+  string output_names [OUTPUTS] = '{
     "afe_a_dac_data", "afe_a_dac_sync", "afe_b_dac_data", "afe_b_dac_sync", "frm_rx_data",
-    "ring_dout", "alarm_a", "alarm_b", "scan_out[0]", "scan_out[1]",
-    "u_gate_core_a.enable", "u_gate_afe_a.enable", "u_gate_core_b.enable", "u_gate_afe_b.enable"
+    "ring_dout", "alarm_a", "alarm_b", "scan_out[0]", "scan_out[1]"
   };
 
   tynset_chip dut (
@@ -74,9 +71,29 @@ module four_state_tb;
     .scan_out(scan_out)
   );
 
-  wire [SIGNALS-1:0] watched = {
+  // Clock gate pins
+  // On a netlist the generated file lists the GATE and SCE pins of every
+  // clock gate cell, with GATE_PINS, gate_pins, gate_names and CLOCK_GATES.
+`ifdef NETLIST
+  `include "clock_gates.svh"
+`else
+  localparam int GATE_PINS = 4;
+  string gate_names [GATE_PINS] = '{
+    "u_gate_core_a.enable", "u_gate_afe_a.enable", "u_gate_core_b.enable", "u_gate_afe_b.enable"
+  };
+  wire [GATE_PINS-1:0] gate_pins = {
     dut.u_core.u_gate_afe_b.enable, dut.u_core.u_gate_core_b.enable,
-    dut.u_core.u_gate_afe_a.enable, dut.u_core.u_gate_core_a.enable,
+    dut.u_core.u_gate_afe_a.enable, dut.u_core.u_gate_core_a.enable
+  };
+`endif
+
+  localparam int SIGNALS = OUTPUTS + GATE_PINS;
+  int unknown_count [SIGNALS];
+  realtime first_unknown [SIGNALS];
+  string names [SIGNALS];
+
+  wire [SIGNALS-1:0] watched = {
+    gate_pins,
     scan_out[1], scan_out[0], alarm_b, alarm_a, ring_dout, frm_rx_data,
     dac_sync[1], dac_data[1], dac_sync[0], dac_data[0]
   };
@@ -156,7 +173,10 @@ module four_state_tb;
 
   initial begin
     no_reset = $test$plusargs("no_reset");
-    for (int k = 0; k < SIGNALS; k++) unknown_count[k] = 0;
+    for (int k = 0; k < SIGNALS; k++) begin
+      unknown_count[k] = 0;
+      names[k] = k < OUTPUTS ? output_names[k] : gate_names[k - OUTPUTS];
+    end
     $display("four_state: reset %s, then %0d ring clocks", no_reset ? "left out" : "of 200 ns", RING_CYCLES);
 
     // Reset
@@ -184,8 +204,13 @@ module four_state_tb;
     $display("four_state: stopped at %0.1f ns", $realtime);
 
     // Report each signal
+    // A netlist has too many gate pins for a line each, so only the
+    // unknown ones are named, and one line covers the known ones.
     for (int k = 0; k < SIGNALS; k++) begin
       if (unknown_count[k] == 0) begin
+`ifdef NETLIST
+        if (k >= OUTPUTS) continue;
+`endif
         $display("four_state: PASS %s known after reset", names[k]);
         passed++;
       end else begin
@@ -193,6 +218,17 @@ module four_state_tb;
         failed++;
       end
     end
+`ifdef NETLIST
+    begin
+      int known;
+      known = 0;
+      for (int k = OUTPUTS; k < SIGNALS; k++) known += unknown_count[k] == 0;
+      if (known == GATE_PINS) begin
+        $display("four_state: PASS GATE and SCE of all %0d clock gates known after reset", CLOCK_GATES);
+        passed++;
+      end
+    end
+`endif
 
     // Show that the chip ran
     // Known outputs prove little unless the sides worked meanwhile.
