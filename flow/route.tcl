@@ -68,6 +68,32 @@ if {$diodes > 0} {
     settle_sram_cells "antenna repair"
     global_route -end_incremental
 }
+# Fill the repair rooms with decap
+# The decap stage leaves rooms along the rows for this stage's repair cells.
+# What the repair left of them takes decap too, before detailed routing,
+# where it stays clean. The repair on the routed database removes a decap
+# cell wherever a new or resized cell needs its site.
+set decaps_before [llength [lsearch -all -glob [lmap inst [$block getInsts] {[$inst getMaster] getName}] sg13g2_decap*]]
+# The filler placement must close every gap, so gaps under four sites take
+# fill cells for the moment, and these go again at once.
+filler_placement -prefix DECAP_ROOM_ {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+set room_decaps {}
+foreach inst [$block getInsts] {
+    if {![string match DECAP_ROOM_* [$inst getName]]} continue
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_fill* $master]} {
+        odb::dbInst_destroy $inst
+    } else {
+        lappend room_decaps $master
+    }
+}
+set room_farads 0.0
+foreach {name farads} $decap_cells {
+    set room_farads [expr {$room_farads + $farads * [llength [lsearch -all $room_decaps $name]]}]
+}
+stage_message [format "repair rooms: %d decap cells of %.3f nF added to %d" [llength $room_decaps] \
+    [expr {$room_farads * 1e9}] $decaps_before]
+
 check_sram_cells
 check_placement -verbose
 connect_supplies
