@@ -59,10 +59,6 @@ EQ_LAYOUT ?= $(PLACED_DEF)
 
 SIGNOFF_CONFIG := signoff/tynset.toml
 
-# fewest register bits that share an enable for a register-level clock gate
-# (specification, Idle power and clock gating)
-CLOCK_GATE_MIN_BITS := 4
-
 empty :=
 space := $(empty) $(empty)
 comma := ,
