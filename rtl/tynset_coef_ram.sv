@@ -33,6 +33,7 @@ module tynset_coef_ram (
   logic [7:0]  b_addr;
   logic [31:0] b_din;
   logic [31:0] b_dout;
+  logic        bist_capture;
 
   // test access multiplexer (port A reads, port B writes in normal use)
   assign a_men = bist_select ? bist_a_men : read_enable;
@@ -88,9 +89,29 @@ module tynset_coef_ram (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_data <= '0;
-      bist_read_data <= '0;
     end else begin
       read_data <= a_dout;
+    end
+  end
+
+  // Port B is read only by the BIST, so its capture register loads only
+  // in the cycle after one in which the BIST held the memory. That covers
+  // every capture, which follows its read by one cycle, up to the second
+  // drain cycle. Synthesis turns the enable into a clock gate, which keeps
+  // the flops' data inputs free, and the enable's own flop keeps the gate
+  // off the BIST's select net, which already drives the port multiplexers.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_capture <= 1'b0;
+    end else begin
+      bist_capture <= bist_select;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_read_data <= '0;
+    end else if (bist_capture) begin
       bist_read_data <= b_dout;
     end
   end

@@ -43,3 +43,18 @@ Changes after the freeze
      - mutant 104 of the sixth whole sign-off run (side A's ``sym_x`` enable
        inverted) survived every bench run, although the qualified crossing of
        the symbol words rests on this property. The assertion adds no logic.
+   * - port B's capture register in ``tynset_coef_ram`` and
+       ``tynset_hist_ram`` (``bist_read_data``) loads only in the cycle after
+       one in which ``bist_select`` was high, from a flop of its own
+       (``bist_capture``)
+     - the power recovery of release 1.4 (``power_recovery.rst``). Synthesis
+       gates every bank by the enable that the RTL gives it, and this bank of
+       160 flops had none: it loaded port B's DOUT on every clock, though only
+       the BIST reads it, and the plan gates it. Each capture follows its
+       read by one cycle, and the BIST holds the memory through two drain
+       cycles after its last read, so the BIST compares the same words. A
+       first version took ``bist_select`` itself as the enable, and the
+       gates' load on that net cost the BIST's port multiplexer paths 0.14 ns
+       of setup (+0.869 ns in ``func``, against the 0.90 ns kept for droop).
+       The bench, coverage and mutants were run again on the changed RTL in
+       the twelfth whole run.
