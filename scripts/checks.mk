@@ -149,11 +149,11 @@ spare-map-fails:
 	$(call must_fail,spare-map,$(SPARE_MAP) --png $(CHECK_DIR)/spare_map_fault.png,^spare_map: FAIL .* spare cells stand on an SRAM)
 
 # Droop margin
-# The decoupling plan in the specification estimates 109 mV of droop, 49 mV
-# beyond the 60 mV that the slow corner leaves for it, so the cells may see
-# 1.031 V. The timing reads the layout and parasitics of the last sign-off
-# run.
-DROOP_SUPPLY := 1.031
+# The decoupling plan in the specification estimates 59.6 mV of droop, within
+# the 60 mV that the slow corner leaves for it, so the cells see the slow
+# corner's 1.080 V (release 1.3: 109 mV and 1.031 V). The timing reads the
+# layout and parasitics of the last sign-off run.
+DROOP_SUPPLY := 1.080
 SIGNOFF_DIR ?= $(BUILD)/signoff/tynset
 DROOP_FACTORS := $(CHECK_DIR)/droop_delay/delay_factor.csv
 DROOP_DELAY = python3 scripts/droop_delay.py --threads $(THREADS)

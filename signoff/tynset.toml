@@ -117,3 +117,15 @@ reason = "The symbol words are held for 28 AFE clocks after the symbol toggle, a
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# Standard-cell power at the virus draw within the decoupling plan's 60 mV of
+# droop in a cycle: 0.060 V x (2.848 nF of decap + 0.360 nF of held logic) x
+# 1.2 V / 7.272 ns = 31.76 mW, plus the same run's SRAM (34.25 mW) and pad
+# (0.89 mW) power (specification, Decoupling)
+[[goal]]
+figure = "power_mw"
+max = 66.90
+
+[[goal]]
+figure = "standard_cell_power_mw"
+value = "power_mw - macro_power_mw - pad_power_mw"
