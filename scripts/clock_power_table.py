@@ -23,13 +23,13 @@ HIGH_ENABLE = 0.5
 
 # Units in table order, per side where the side has its own copy
 SIDE_UNITS = [
-    ("FFE", ["u_ffe"]),
-    ("impulse canceller", ["u_impulse"]),
-    ("echo canceller", ["u_echo"]),
+    ("equalizer", ["u_ffe"]),
+    ("impulse detector", ["u_impulse"]),
+    ("echo control", ["u_echo"]),
     ("echo lanes", ["u_lane0", "u_lane1"]),
     ("SRAM wrappers", ["u_coef0", "u_coef1", "u_hist"]),
-    ("AFE port", ["u_afe_port"]),
-    ("MBIST", ["u_mbist"]),
+    ("AFE ports", ["u_afe_port"]),
+    ("memory BIST", ["u_mbist"]),
 ]
 REGISTER_BANKS = ("u_core.u_settings_", "u_core.u_status_", "u_core.u_snapshot", "u_core.u_queue_")
 
@@ -87,6 +87,10 @@ def read_activity(path):
     if depth:
         fail(f"{path}: braces of the closing loop do not balance")
     return activity
+
+
+def register_name(name):
+    return re.sub(r"\$_[A-Z0-9_]+$", "", name)
 
 
 def plain_name(name):
@@ -275,11 +279,17 @@ def main():
     for flop in before_flops:
         rows[unit_of(flop, args.split_sides)]["before"] += before[flop][1]
 
-    # Compare the same flops, so that a short before file cannot pass for a saving
-    only_after = sorted(set(flops) - set(before_flops))
-    if only_after:
+    # Compare the same registers, so that a short before file cannot pass for a saving
+    # A register's cell kind ends its name ($_DFF_PP0_, $_DFFE_PP0P_) and changes with its enable, so
+    # registers pair by the name before it. A few new registers may come with an RTL change; more fail.
+    before_keys = {register_name(name) for name in before_flops}
+    after_keys = {register_name(name) for name in flops}
+    only_after = sorted(name for name in flops if register_name(name) not in before_keys)
+    if len(only_after) > len(flops) // 100:
         fail(f"{args.before}: {len(only_after)} flops of the netlist have no power, {only_after[0]} first")
-    only_before = set(before_flops) - set(flops)
+    for name in only_after:
+        progress(f"note: {name} is new since the release 1.3 run")
+    only_before = [name for name in before_flops if register_name(name) not in after_keys]
     if only_before:
         progress(f"note: {len(only_before)} flops of the release 1.3 run are not in the netlist")
 

@@ -89,6 +89,7 @@ set gates_seen {}
 set register_gates {}
 set gate_buffers {}
 set unknown {}
+set antenna_diodes 0
 foreach {clock subtree} $ungated {
     set pad [$block findInst u_pad_$clock]
     if {$pad eq "NULL"} {
@@ -134,6 +135,9 @@ foreach {clock subtree} $ungated {
                 lappend sinks [list $name/$pin register $clock $subtree [expr {$inverted ? "fall" : "rise"}] $driver $gate]
             } elseif {$pin eq "GATE_N"} {
                 lappend sinks [list $name/$pin lockup $clock $subtree [expr {$inverted ? "rise" : "fall"}] $driver $gate]
+            } elseif {[string match sg13g2_antennanp* $master]} {
+                # An antenna diode that the router's repair put on a clock net loads it and clocks nothing.
+                incr antenna_diodes
             } else {
                 lappend unknown "$name/$pin ($master)"
             }
@@ -142,6 +146,9 @@ foreach {clock subtree} $ungated {
 }
 if {[llength $unknown] > 0} {
     skew_fail "[llength $unknown] clock loads of no known kind, first [lrange $unknown 0 4]"
+}
+if {$antenna_diodes > 0} {
+    puts "clock_skew: $antenna_diodes antenna diodes on clock nets, which clock nothing"
 }
 foreach {gate subtree} $clock_gates {
     set clock [dict get $subtrees $subtree clock]
