@@ -259,3 +259,53 @@ design. A record of each run stands beside this table.
      - 0
      - 847,154
      - ``release.rst``
+   * - power recovery attempt 1, a clock gate for every eight flops
+     - 0000a4e
+     - sign-off power, slack and clocks
+     - +0.900
+     - 0
+     - +0.119
+     - 2
+     - 0
+     -
+     - ``power_recovery.rst``
+   * - power recovery attempt 2, one clock gate for each enable
+     - scratch copy of 0000a4e
+     - sign-off power, slack and clocks; clock skew missed
+     - +1.002
+     - 0
+     - +0.120
+     - 0
+     - 0
+     -
+     - ``power_recovery.rst``
+   * - power recovery attempt 3, leaf buffers and cluster size for power
+     - scratch copies
+     - clock tree, stopped
+     - +0.246 and +0.091 est.
+     - 0
+     -
+     -
+     -
+     -
+     - ``power_recovery.rst``
+   * - power recovery attempt 4, tree to 0.10 ns, counters ungated, decap in the repair rooms
+     - c14c9eb
+     - sign-off power
+     - +1.005
+     - 0
+     - +0.115
+     - 0
+     - 0
+     -
+     - ``power_recovery.rst``
+   * - twelfth whole run, port B capture registers gated, record renewed
+     - 30ad25a
+     - sign-off, PASS; clock-skew, gate-bist and bist-faults missed
+     - +0.961
+     - 0
+     - +0.119
+     - 1
+     - 0
+     - 799,485
+     - ``power_recovery.rst``
