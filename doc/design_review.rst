@@ -9,8 +9,9 @@ it. Rows R1 to R9 come from the review of the first plan, rows E1 to E5
 from the review of the revised plan, rows M1 and M2 from the reference
 model's runs, rows H1 to H9 from the review of the routed layout and its
 tests before hand-off, rows H10 and H11 from the review of the supply
-before release 1.2, and rows H12 to H14 from the work on droop, spare cells
-and the clock tree for release 1.3. Severity is high where the chip would
+before release 1.2, rows H12 to H14 from the work on droop, spare cells
+and the clock tree for release 1.3, and rows G1 to G6 from the review of the
+register-level clock gating plan for release 1.4. Severity is high where the chip would
 fail in normal use, medium where a mode, a corner case or the layout would
 fail, and low where only a sign-off check would.
 
@@ -325,3 +326,85 @@ fail, and low where only a sign-off check would.
        ``sg13g2_buf_16`` became ``sg13g2_buf_8``). The means lie 0.019 ns
        apart at the slow corner.
      - ``flow/eco.tcl``, ``make clock-skew``, ``runs/spare_droop.rst``
+   * - G1
+     - The tree was built as before, with nothing to balance the new gates.
+       A gate adds its own delay, and its bank's tree ends later than the
+       leaf buffers beside it. On the first layout with one gate for each
+       enable, ``clk_core`` registers spread over 0.175 ns at the slow
+       corner and the subtree means lay 0.054 ns apart, over the 0.15 ns
+       and 0.05 ns of the budget. Hold paths into a gated bank also lose
+       the enable multiplexer's delay.
+     - medium
+     - The tree is built to 0.10 ns of skew, and ``make clock-skew`` counts
+       each gate's registers in its subtree and holds each gate's mean
+       within 0.10 ns of that subtree's mean. Hold repair keeps 0.12 ns at
+       the fast corner in every mode. On the twelfth whole run's layout the
+       port B capture banks, one gate each along an SRAM pin edge, still
+       come 0.109 ns late and ``clk_core`` spreads over 0.209 ns, which
+       stands in ``signoff/pending``.
+     - ``make clock-skew`` (missed), the sign-off's slack check,
+       ``runs/power_recovery.rst``
+   * - G2
+     - A gate-level run that starts with the reset already low applies the
+       reset only at a clock edge. A bank whose enable is low in reset, such
+       as the status unit's BIST done and failed bits, sees no edge behind
+       a closed gate and keeps its random start value, so BIST_STATUS reads
+       a finished run after reset. A small bench showed this in 5 of 16
+       random starts. The RTL four-state run cannot show it, since the RTL
+       has no register-level gates.
+     - medium
+     - Adding the flops' reset to each gate's test enable, as the side gates
+       have it, was built and then taken out: the gates' enables then differ
+       from the RTL's while the reset is asserted, and the equivalence proof
+       against the RTL failed on 3,250 gated registers. Instead the BIST
+       done and failed bits, which the ring reads right after reset, get
+       their multiplexers back before the clock tree is built, after
+       ``make gate-bist`` read BIST_STATUS 0x0107 after reset on the first
+       layout with the final RTL. Leaving them ungated in synthesis gave a
+       new placement with 0.43 ns of setup, so the change is made on the
+       placed database. Every other gated bank
+       is loaded before any bench reads it, and the specification states the
+       hazard for gate-level simulation.
+     - ``make gate-bist``, the sign-off's gate-level runs from three random
+       starts and all ones
+   * - G3
+     - The four-bit rule alone gates banks that load in nearly every cycle
+       of a pass. The echo control's pass counters (``since_start``,
+       ``tap_address``, ``read_cycles``, ``hist_address``) load in 96% to
+       99% of the cycles at the virus draw, and their gates cost about 19 uW
+       more than their multiplexers. The plan's closed-gate figure also
+       left out the gate's own clock pin load (about 1.0 uW).
+     - low
+     - Synthesis leaves these counters ungated, and the plan gives a closed
+       gate as 3.0 uW.
+     - ``runs/power_recovery.rst`` (load share of each gate)
+   * - G4
+     - The plan's table gave no gates to the AFE ports, the framer port and
+       the register ring, while synthesis applies the four-bit rule to the
+       whole design, which would contradict the one-tree budget of
+       ``clk_ring``.
+     - low
+     - The netlist was counted: synthesis infers no gate in these units,
+       since their enables come from ports or load on every clock, and the
+       specification's table now gives the counts of the netlist.
+     - ``make clock-skew`` (``clk_ring`` has one tree),
+       ``runs/power_recovery.rst``
+   * - G5
+     - No mode times the fall of ``scan_en`` into the gates' test enables
+       at the end of a shift, since every sign-off mode holds ``scan_en``
+       constant. A gate whose test enable fell after its capture edge would
+       let one pulse through.
+     - low
+     - None in this release. The scan flops' own scan enables are untimed
+       in the same way, and the 40 ns shift period leaves far more than a
+       gate's lead of a few tenths of a nanosecond. The specification says
+       so.
+     - not covered; listed in the README
+   * - G6
+     - A spare flop hangs on the clock above the register-level gates, so a
+       metal-only fix that adds a bit to a gated bank has no gate to use and
+       must hold the bit with a multiplexer.
+     - low
+     - The specification says so under *Register-level clock gates*. A
+       cluster holds one multiplexer.
+     - ``make spare-map`` (no spare flop hangs behind a register-level gate)

@@ -240,33 +240,46 @@ its registers must stay within 0.10 ns of the mean of the subtree that it
 hangs on, so that no bank drifts toward the edge of the 0.15 ns register skew
 on its own. ``make clock-skew`` reports every gate against this limit.
 
-.. list-table:: Clock tree on the layout of the eleventh whole sign-off run, commit b042064 (``make clock-skew``)
+.. list-table:: Clock tree on the layout of the twelfth whole sign-off run, commit 30ad25a (``make clock-skew``)
    :header-rows: 1
 
    * - figure
      - slow
      - typical
    * - ``clk_core`` register skew, side A, side B, ungated, whole clock
-     - 0.081, 0.115, 0.088, 0.121 ns
-     - 0.048, 0.068, 0.053, 0.080 ns
+     - 0.135, 0.190, 0.129, 0.209 ns
+     - 0.086, 0.149, 0.072, 0.150 ns
    * - ``clk_core`` subtree means apart
-     - 0.027 ns
-     - 0.031 ns
+     - 0.013 ns
+     - 0.013 ns
+   * - register-level gates, largest offset of a bank's mean from its
+       subtree's
+     - 0.109 ns (port B capture banks of side B's coefficient SRAMs)
+     - 0.087 ns
    * - ``clk_afe`` register skew, whole clock, and subtree means apart
-     - 0.072 and 0.019 ns
-     - 0.058 and 0.011 ns
+     - 0.085 and 0.045 ns
+     - 0.082 and 0.037 ns
    * - ``clk_ring`` register skew
-     - 0.019 ns
-     - 0.023 ns
+     - 0.033 ns
+     - 0.029 ns
    * - latest register, ``clk_core``, ``clk_afe``, ``clk_ring``
-     - 2.021, 1.606, 1.563 ns
-     - 1.277, 1.021, 0.990 ns
+     - 2.294, 1.780, 1.659 ns
+     - 1.471, 1.139, 1.060 ns
    * - lockup latches, falling edge, latest
-     - 2.541 ns
-     - 1.624 ns
-   * - SRAM clock pin against its capture registers, largest
-     - 0.071 ns
-     - 0.048 ns
+     - 2.725 ns
+     - 1.732 ns
+
+This layout misses the budget. Port B's capture flops of each SRAM stand in
+a row along its pin edge, and with one clock gate for the bank their tree
+ends up to 0.11 ns after the leaf buffers of port A's capture flops beside
+them. The register skew of ``clk_core`` reaches 0.209 ns at the slow corner
+against 0.15 ns, and the two banks of side B's coefficient SRAMs lie 0.109 ns
+after their subtree's mean against 0.10 ns. On a trial layout a copy of the
+gate for every eight of these flops, placed among them, brought the register
+skew to 0.137 ns and every bank within 0.071 ns. That layout, which also gave
+the BIST done and failed bits their multiplexers back, drew 67.21 mW at the
+virus draw, over the 66.90 mW goal, and kept only +0.671 ns of setup
+(``runs/power_recovery.rst``), so neither change is in the flow yet.
 
 Datapath arithmetic
 -------------------
@@ -637,7 +650,9 @@ coefficient macro sets the budgets.
 
 About 1.28 ns is too little for logic or a long wire after a DOUT pin. Every
 DOUT bit, on both ports, is therefore captured by a flop placed beside its pin
-with no logic in between.
+with no logic in between. Port B is read only by the BIST, so its capture
+flops load only while the BIST holds the memory. Their enable is a clock gate
+(see `Register-level clock gates`_), which leaves the data inputs free.
 
 Input setup is negative, but input hold is long. The flop that drives an input
 gives about 0.35 ns of clock-to-output at the slow corner, so about 0.6 ns must
@@ -996,16 +1011,18 @@ drop takes 2% at its limit, and the board supply is given 3%, which the
 requirements leave open and the integration notes state as a condition of
 use. The remaining 5% is the droop budget.
 
-The charge comes from the per-instance power of the release 1.1 sign-off
-run at the virus draw, with standard cells drawing 52.51 mW of the 87.65 mW
-(SRAMs 34.25 mW, pads 0.89 mW). One cycle's charge is P / (V f), 318 pC in
-all. Each cell counts in the zone that holds its centre. The zones are the
+The charge comes from the per-instance power of the twelfth whole sign-off
+run at the virus draw, on the layout of release 1.4 with register-level clock
+gates. The standard cells draw 31.62 mW of the 66.83 mW (SRAMs 34.25 mW, pads
+0.89 mW, decap and fill leakage 0.06 mW). Release 1.1's cells drew 52.51 mW,
+and release 1.3's 53.52 mW. One cycle's charge is P / (V f), 191.6 pC in all.
+Each cell counts in the zone that holds its centre. The zones are the
 placement regions of the floorplan, with the middle band taken over the
 whole core width between the two rows across the lane channels, and the
 rest of the core. ``make decap-plan`` writes the table below
 (``scripts/decap_plan.tcl``).
 
-.. list-table:: Decoupling plan at the virus draw
+.. list-table:: Decoupling plan at the virus draw, twelfth whole run
    :header-rows: 1
 
    * - zone
@@ -1016,54 +1033,54 @@ rest of the core. ``make decap-plan`` writes the table below
      - held logic
      - decap needed
    * - side A lane channel (``lanes_a``)
-     - 7,491
-     - 7.75 mW
-     - 47.0 pC
-     - 0.783 nF
-     - 0.051 nF
-     - 0.732 nF
+     - 7,617
+     - 7.35 mW
+     - 44.5 pC
+     - 0.742 nF
+     - 0.052 nF
+     - 0.690 nF
    * - side B lane channel (``lanes_b``)
-     - 8,039
-     - 7.96 mW
-     - 48.2 pC
-     - 0.804 nF
-     - 0.053 nF
-     - 0.751 nF
+     - 7,991
+     - 7.21 mW
+     - 43.7 pC
+     - 0.728 nF
+     - 0.054 nF
+     - 0.675 nF
    * - middle band (``middle_band``)
-     - 19,173
-     - 21.01 mW
-     - 127.3 pC
-     - 2.122 nF
-     - 0.150 nF
-     - 1.972 nF
+     - 16,560
+     - 9.92 mW
+     - 60.1 pC
+     - 1.002 nF
+     - 0.144 nF
+     - 0.858 nF
    * - serial ports (``serial_ports``)
-     - 818
+     - 842
      - 0.13 mW
      - 0.8 pC
-     - 0.013 nF
+     - 0.014 nF
      - 0.007 nF
      - 0.007 nF
    * - test corner (``test_corner``)
-     - 34
+     - 31
      - 0.02 mW
      - 0.1 pC
      - 0.002 nF
      - 0.000 nF
      - 0.002 nF
    * - rest of the core (``core``)
-     - 15,321
-     - 15.64 mW
-     - 94.8 pC
-     - 1.580 nF
-     - 0.115 nF
-     - 1.465 nF
+     - 12,228
+     - 6.98 mW
+     - 42.3 pC
+     - 0.705 nF
+     - 0.103 nF
+     - 0.602 nF
    * - all
-     - 50,876
-     - 52.51 mW
-     - 318.2 pC
-     - 5.304 nF
-     - 0.375 nF
-     - 4.929 nF
+     - 45,269
+     - 31.62 mW
+     - 191.6 pC
+     - 3.194 nF
+     - 0.360 nF
+     - 2.834 nF
 
 The cells that do not switch in a cycle decouple the supply through their
 own devices. The kit gives no figure for this. The cell Liberty files and
@@ -1091,23 +1108,32 @@ each from the rows nearest the SRAM pin edges, where the lanes draw most
 and the grid's lower layers stop. Along each row it leaves a room of eight
 sites free at least every 30 um, so that the repair cells of routing and of
 the repair on the routed database find sites next to the cells that they
-serve. The repair on the routed database removes a decap cell where a new
-or resized cell needs its site, and says how many. Fill cells take what is
-left at the end. Decap cells are physical-only, like fill cells, so the core
-utilization counts neither, and their leakage counts in every power figure.
+serve. Once the routing stage's repair has placed its cells, what is left of
+the rooms takes decap as well, before detailed routing. The repair on the
+routed database removes a decap cell where a new or resized cell needs its
+site, and says how many. Fill cells take what is left at the end. Decap
+cells are physical-only, like fill cells, so the core utilization counts
+neither, and their leakage counts in every power figure.
 
-The decap that fits falls short of the need. The layout holds 75,336 decap
-cells (66,748 ``sg13g2_decap_8`` and 8,588 ``sg13g2_decap_4``) with 2.52 nF,
-51% of the 4.93 nF needed. In the lane channels, where the need is densest,
-only 23% to 25% fits, and the serial ports and the test corner hold far more
-than their own need. Without the spare cells (*Spare cells*) the rows held
-2.55 nF, and filled to the last site without the rooms they would hold
-2.76 nF. With the held logic, 2.93 nF decouples the 318 pC of a virus cycle,
-which is about 109 mV (9%) of droop if the whole core shares the charge,
-against the 60 mV budget. A larger figure needs capacitance
-outside the rows, such as MIM capacitors above the SRAMs, which this design
-does not have. ``flow/decap.tcl`` writes the placement against the plan into
-``build/tynset/reports/decap.rpt``.
+The layout of the twelfth whole run holds 84,117 decap cells (76,404
+``sg13g2_decap_8`` and 7,713 ``sg13g2_decap_4``) with 2.848 nF, of which
+0.165 nF stands in the repair rooms. With the 0.360 nF of held logic, 3.208
+nF decouples the 191.6 pC of a virus cycle, which is about 59.7 mV of droop
+if the whole core shares the charge, within the 60 mV budget. The decap
+placed is 100.5% of the plan's 2.834 nF over the whole core, but not in
+every zone: the lane channels hold about a quarter of their own need, and
+the serial ports and the test corner far more than theirs. The estimate
+therefore rests on the core's grid sharing the charge between zones within
+the cycle. In release 1.3 the standard cells drew 53.52 mW, and 2.52 nF of
+decap with the held logic left about 109 mV. The register-level clock gates
+(see `Register-level clock gates`_) took the standard-cell power down, and
+the rooms and the smaller netlist gave the decap room. The power goal of the
+sign-off configuration holds the whole chip's power at the virus draw to
+66.90 mW, which is the 31.76 mW that 3.208 nF allows the standard cells
+within 60 mV, plus the SRAMs' and pads' power. ``flow/decap.tcl`` writes the
+decap stage's placement, before the rooms, into
+``build/tynset/reports/decap.rpt``, against the zone needs of the release 1.1
+plan, which set the order in which the stage fills the zones.
 
 The droop that timing covers is found by static timing with a delay factor
 against supply. ``make droop-delay`` simulates the kit's netlists of the
@@ -1126,48 +1152,48 @@ about 45% more than the lone inverter, so every stage's growth is scaled by
 that ratio.
 
 ``make droop-margin`` weighs the stages by their delay in the worst 200
-setup paths in ``func`` (buffers 44%, other gates 28%, SRAM access 15%, the
-clock pad 8%, flops and clock gates 5%). The SRAMs and pads take the factor
+setup paths in ``func`` (on the twelfth whole run's layout buffers 49%, other
+gates 30%, SRAM access 9%, the clock pad 7%, flops and clock gates 5%). The SRAMs and pads take the factor
 of the logic, as an estimate, since their views are given at 1.08 V only.
 On the final layout with the sign-off's parasitics, the factor is added to
 the late derate of every cell delay, so it slows the data path and the
 launch clock, while the capture clock keeps its early derate. The setup
 times take the flop's own factor.
 
-.. list-table:: Setup slack at the slow corner under droop (estimate)
+.. list-table:: Setup slack at the slow corner under droop, twelfth whole run (estimate)
    :header-rows: 1
 
    * - supply
      - delay factor
      - worst setup slack
-   * - 1.080 V
+   * - 1.080 V, predicted by the plan
      - 1.000
-     - +1.004 ns
+     - +0.961 ns
    * - 1.050 V
      - 1.074
-     - +0.499 ns
-   * - 1.031 V, predicted by the plan
-     - 1.127
-     - +0.139 ns
-   * - 1.024 V
-     - 1.148
+     - +0.438 ns
+   * - 1.030 V
+     - 1.130
+     - +0.045 ns
+   * - 1.028 V
+     - 1.137
      - 0 ns
    * - 1.000 V
      - 1.224
-     - -0.519 ns
+     - -0.616 ns
 
-Timing therefore covers 56 mV of droop below the slow corner, 116 mV in all
-against the 109 mV estimate, and the margin at the predicted supply is
-small. Without the scaling for the input slew it would cover 77 mV below the
-corner. The binding path at the lowest supply runs from side A's echo
-history register into a lane's filter multiplier (``x_filter`` to
-``u_lane1.u_filter_mult``). For hold, a droop that is deeper at the capture
-register than at the launch register slows the capture clock alone. The
-+0.120 ns of hold slack at the fast corner covers a capture clock 22%
-slower in ``shift`` (28% in ``func``), which the fast models give for a
-droop about 105 mV deeper at the capture register. Every figure here is an
-estimate from static timing with factors from single stages. No dynamic
-simulation of the supply was run.
+The plan's droop of about 59.7 mV lies within the 60 mV that the slow corner
+leaves for it, so the cells see the corner's 1.080 V, where the setup slack
+is the corner's own +0.961 ns. Timing then covers another 52 mV of droop below
+the corner (release 1.3: +0.139 ns at its predicted 1.031 V, 7 mV of margin).
+Without the scaling for the input slew it would cover 72 mV. The binding path
+at the lowest supply runs from side B's ``u_coef1`` SRAM to its read
+register. For hold, a droop that is deeper at the capture register than at the
+launch register slows the capture clock alone. The +0.119 ns of hold slack at
+the fast corner covers a capture clock 18.9% slower in ``shift`` (22.5% in
+``func``), which the fast models give for a droop about 92 mV deeper at the
+capture register. Every figure here is an estimate from static timing with
+factors from single stages. No dynamic simulation of the supply was run.
 
 Current density
 ---------------
@@ -1242,85 +1268,124 @@ Register-level clock gates
 Inside and beside the side subtrees, synthesis turns the load condition of
 each register bank into an integrated clock gate (``sg13g2_slgcp_1``). A bank
 is the set of register bits that the RTL loads under one condition, such as a
-coefficient word, a delay-line stage or a settings word. The gate stands where
-the bank's enable multiplexers stood, and the RTL is unchanged. Every gate
-drives at most eight flops, the library's fanout limit, so a wider bank takes
-several gates on one enable. The equivalence checks read the gates as enables
-and prove the gated netlist against the RTL.
+coefficient word, a delay line or a settings word. The gate takes the place of
+the bank's enable multiplexers, and the RTL is unchanged. Each enable gets one
+gate, however many bits share it, and the clock tree builder puts a buffer
+tree behind a gate whose bank is wider than a cluster of eight flops. A closed
+gate therefore also stops its own tree. The equivalence checks read the gates
+as enables and prove the gated netlist against the RTL.
 
-A bank gets a gate when at least four bits share its enable. An open gate
-draws about 4.0 uW at the core clock (2.0 uW at its clock pin and 2.0 uW into
-its output), and a closed one 2.0 uW, by the kit's typical Liberty file. A
-flop's clock pin drew 5.2 uW at the virus draw in release 1.3. A gate over N
-flops that load in a share d of the cycles therefore saves about
-N x 5.2 x (1 - d) - 2.0 x (1 + d) uW. Even one rarely loaded flop would pay
-for its gate, but below four bits the saving no longer covers the gate's
-31 um2, its enable path and the extra sink in the clock tree. Banks of one to
-three bits keep their multiplexers.
+A bank gets a gate when at least four bits share its enable. A gate draws
+about 2.0 uW at its clock pin, plus 1.0 uW for the pin's load on the tree,
+while it is closed, and about 2.0 uW more while it is open, by the kit's
+typical Liberty file. A flop drew 5.2 uW at the virus draw in release 1.3.
+A gate over N flops that load in a share d of the cycles therefore saves
+about N x 5.2 x (1 - d) - 3.0 - 2.0 x d uW, less the buffers of its own tree
+while it is open. Below four bits the saving no longer covers the gate's
+31 um2, its enable path and the extra sink in the tree, so banks of one to
+three bits keep their multiplexers. A bank that loads in nearly every cycle
+of a pass saves nothing and costs the open gate's power. The echo control's
+pass counters (``since_start``, ``tap_address``, ``read_cycles`` and
+``hist_address``) load in 96% to 99% of the cycles at the virus draw, and
+synthesis is told to leave them ungated. The layout takes the BIST done and
+failed bits out of their gates again (see below).
 
-.. list-table:: Register-level gating by unit
+.. list-table:: Register-level clock gates of each side
    :header-rows: 1
 
    * - unit
      - flops
-     - behind register-level gates
-     - left ungated
-   * - equalizer (``u_ffe``), each side
+     - gates
+     - flops behind them
+   * - equalizer (``u_ffe``)
      - 982
+     - 10
      - 779
-     - filter and update products, which load in every cycle of a pass
-   * - impulse detector (``u_impulse``), each side
+   * - impulse detector (``u_impulse``)
      - 800
+     - 9
      - 565
-     - product and limit pipelines
-   * - echo control (``u_echo``), each side
+   * - echo control (``u_echo``)
      - 355
-     - 195 and 203
-     - pass counters and the residual pipeline
-   * - echo lanes (``u_lane0``, ``u_lane1``), each
-     - 286
+     - 4
+     - 169
+   * - echo lanes (``u_lane0``, ``u_lane1``)
+     - 572
      - 0
-     - multipliers, accumulators and coefficient delay lines, which load in
-       every cycle of a pass
-   * - settings, status, snapshot and decision queues
-     - 382
-     - about 250
-     - counters and flags that load in every cycle, synchronizers
-   * - AFE ports, register ring, SRAM wrappers
-     - 660
      - 0
-     - shift registers and read registers that load on every clock, and
-       words wider than their enable's fanout
+   * - SRAM wrappers (``u_coef0``, ``u_coef1``, ``u_hist``)
+     - 163
+     - 3
+     - 80
+   * - memory BIST (``u_mbist``)
+     - 27
+     - 1
+     - 8
+   * - AFE port (``u_afe_port``)
+     - 88
+     - 0
+     - 0
 
-Synchronizer stages and the reset synchronizers are never gated, because a
-synchronizer must sample on every clock.
+Beside the sides, the settings words take one gate each (50 of 54 flops),
+each decision queue four (52 of 71) and the snapshot one (18 of 20). The
+status units, the register ring and the framer port have none. In all, 65
+gates stand before 3,424 of the 6,613 flops of the function.
 
-Each gate drives its flops directly, without a buffer behind it, and the
-placer puts it among them. A gate of a side's bank hangs on that side's gated
-clock, behind the side gate, so a closed side gate also stops it. The gates of
-the settings, status, snapshot and queue banks hang on the ungated
-``clk_core``. The tree builder balances each gate's clock pin against the
-leaf buffers of the ungated registers, so the gate's delay takes the place of
-a leaf buffer's (see `Clock tree budget`_).
+Registers that load on every clock have no enable and stay ungated. These
+are the echo lanes' multipliers, accumulators and coefficient delay lines,
+the equalizer's and impulse detector's product pipelines, the SRAM read
+registers, the AFE ports' shift registers and the register ring. The
+synchronizers and reset synchronizers are never gated, since each must sample
+on every clock. ``runs/power_recovery.rst`` gives the gates and flops of each
+unit and the share of cycles in which the gated banks load.
+
+A gate of a side's bank hangs on that side's gated clock, behind the side
+gate, so a closed side gate also stops it. The gates of the settings, status,
+snapshot and queue banks hang on the ungated ``clk_core``. The clock tree
+budget counts each gate's registers in the subtree that the gate hangs on
+(see `Clock tree budget`_).
 
 The test enable (``SCE``) of every register-level gate is driven by
 ``scan_en``. In ``shift`` every such gate is therefore open, and every flop
 takes the chain's data on every shift clock. In capture (``scan_en`` low,
 ``test_mode`` high) the gates follow their enables as in functional use, so a
 closed gate holds its flops exactly as the design does. The four side gates
-keep ``test_mode``, which holds them open in shift and capture. The layout
-connects the test enables when it swaps in the scan flops, and removes the
-tie cells that synthesis left on them.
+keep ``test_mode``. The layout connects the test enables when it swaps in the
+scan flops, and removes the tie cells that synthesis left on them.
 
-The registers reset asynchronously, so a closed gate never holds a reset
-back. A bank that must load during a memory clear or a BIST run has those
+Unlike the side gates, a register-level gate has no reset term, and a bank
+whose enable is low while it is in reset sees no clock then. The registers
+reset asynchronously, so this changes nothing in silicon. A simulation that
+starts with the reset already low, however, applies that reset only at a
+clock edge, and such a bank keeps its random start value until it first
+loads. The status units' BIST done and failed bits, which the ring reads
+right after reset, therefore get their multiplexers back: before it builds
+the clock tree, the layout replaces their gate by one ``sg13g2_mux2_1`` for
+each of the eight flops, which then take the gate's input clock. Every other
+gated bank
+loads before any bench reads it, and the sign-off's gate-level runs of the
+testbench pass from three random starts and from all ones. Adding the bank's
+reset to the test enable would remove the hazard, but it changes each gate's
+enable while the reset is asserted, and the equivalence proof against the RTL
+then fails on every gated register.
+
+A bank that must load during a memory clear or a BIST run has those
 conditions in its own enable, which becomes the gate's enable unchanged. While
 a side gate is closed, the register-level gates behind it see a low clock, so
 their latches stay transparent and follow their enables, and the first edge
 after the side gate opens takes the enable of that cycle. The enable must
-settle before the clock rises at the gate, which is earlier than at the gate's
-flops by the gate's delay. The sign-off times this gating check in every mode
-at the slow and fast corners.
+settle before the clock rises at the gate, which is earlier than at the
+gate's flops by the gate's delay and its tree. The sign-off times this gating
+check in every mode at the slow and fast corners. No mode times the fall of
+``scan_en`` into the test enables at the end of a shift, because the
+sign-off's modes hold ``scan_en`` constant. The same holds for the scan
+flops' own ``SCE`` pins, and the 40 ns shift period leaves far more than the
+gates' clock lead.
+
+A spare flop hangs on the clock above the register-level gates (see `Spare
+cells`_), so it keeps its clock when a fix uses it. A fix that adds a bit to
+a gated bank therefore needs a multiplexer to hold the bit, as the bank's
+flops had before gating.
 
 Resets
 ------
@@ -1621,7 +1686,13 @@ targets below, which the project's own scripts check. A miss stands in
    * - standard-cell power with both sides inactive
      - at most 15% of the power-virus figure
    * - decoupling (`Decoupling`_), an estimate
-     - each zone's decap need of the plan, 4.93 nF in all
+     - each zone's decap need of the plan, 2.83 nF in all
+   * - standard-cell power at the virus draw (`Decoupling`_), an estimate
+     - at most what the decap and held logic supply within 60 mV of droop
+       (31.76 mW on the twelfth whole run's layout), held by the sign-off's
+       goal on the whole chip's power
+   * - setup at the slow corner in ``func`` and ``mbist``
+     - at least +0.90 ns, so that the slack keeps covering droop
    * - current density of every supply wire, via array and pad connection
        (`Current density`_)
      - at most the kit's limit for its layer or cut at 1.25 times the
