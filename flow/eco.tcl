@@ -211,6 +211,83 @@ if {$afe_split} {
     stage_message "AFE balance: the AFE clock gates hang on different nets, so the tree's own balance stands"
 }
 
+# Flops and buffers behind a clock net
+proc flops_behind {net} {
+    set flops {}
+    set buffers {}
+    set queue [list $net]
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[regexp {^sg13g2_(buf|inv)} [[$inst getMaster] getName]]} {
+                lappend buffers $inst
+                lappend queue [[output_iterm $inst] getNet]
+            } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+                lappend flops $iterm
+            }
+        }
+    }
+    list $flops $buffers
+}
+
+# Give the BIST done and failed bits back their multiplexers
+# The ring reads these bits right after reset. Behind their register-level
+# clock gate, whose enable is low in reset, a simulation that starts with
+# the reset already low never clocks them, so they keep their random start
+# values (specification, Register-level clock gates). Each flop takes a
+# multiplexer that holds it while the enable is low, as the RTL writes it,
+# and a clock buffer of the gate's delay takes the gate's place, so that
+# the flops keep their clock arrival.
+set mux_master [[ord::get_db] findMaster sg13g2_mux2_1]
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
+set ungated_flops 0
+set status_gates [lsearch -all -inline -regexp [lmap inst [$block getInsts] {$inst getName}] {^u_core\.u_status_[ab]\.clockgate}]
+foreach name $status_gates {
+    set gate [$block findInst $name]
+    set clock_net [[$gate findITerm CLK] getNet]
+    set enable_net [[$gate findITerm GATE] getNet]
+    set gated_net [[$gate findITerm GCLK] getNet]
+    lassign [flops_behind $gated_net] flops buffers
+    foreach iterm $flops {
+        set flop [$iterm getInst]
+        if {![regexp {^u_core\.u_status_[ab]\.bist_} [$flop getName]]} {
+            stage_fail "$name clocks [$flop getName], not a BIST done or failed bit"
+        }
+        set data [$flop findITerm D]
+        set data_net [$data getNet]
+        regsub -all {[^A-Za-z0-9_]+} [$flop getName] _ base
+        set mux [odb::dbInst_create $block $mux_master hold_mux_$base]
+        set mux_net [odb::dbNet_create $block hold_mux_${base}_out]
+        [$mux findITerm A0] connect [[$flop findITerm Q] getNet]
+        [$mux findITerm A1] connect $data_net
+        [$mux findITerm S] connect $enable_net
+        [$mux findITerm X] connect $mux_net
+        $data disconnect
+        $data connect $mux_net
+        lassign [$flop getLocation] x y
+        $mux setLocation $x $y
+        $mux setPlacementStatus PLACED
+        incr ungated_flops
+    }
+    lassign [$gate getLocation] x y
+    regsub -all {[^A-Za-z0-9_]+} $name _ base
+    set buffer [odb::dbInst_create $block $buffer_master ungated_$base]
+    foreach iterm [$gate getITerms] {
+        $iterm disconnect
+    }
+    odb::dbInst_destroy $gate
+    [$buffer findITerm A] connect $clock_net
+    [$buffer findITerm X] connect $gated_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}
+if {$ungated_flops != 8} {
+    stage_fail "$ungated_flops BIST done and failed bits found behind the status units' clock gates, 8 expected"
+}
+stage_message "BIST done and failed bits: 8 flops take multiplexers in place of their clock gates"
+
 # Repair
 # Hold keeps 0.12 ns in hand over the constraints' uncertainty, so that
 # every mode keeps 0.10 ns at sign-off. The resizer's own hold repair strung
