@@ -309,3 +309,13 @@ design. A record of each run stands beside this table.
      - 0
      - 799,485
      - ``power_recovery.rst``
+   * - thirteenth whole run, BIST done and failed bits held by multiplexers, record renewed
+     - 9469f6a
+     - sign-off, PASS; clock-skew missed
+     - +0.962
+     - 0
+     - +0.120
+     - 1
+     - 0
+     - 799,586
+     - ``power_recovery.rst``

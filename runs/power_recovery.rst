@@ -12,9 +12,11 @@ tree. Only the four side gates near the roots stopped any of it.
 The work below gates the register banks' clocks by their load conditions,
 brings the standard-cell power at the virus draw within what the decap and
 the held logic can supply with 60 mV of droop, and keeps the other targets.
-Every figure of the final layout comes from the twelfth whole sign-off run
-(commit 30ad25a, which renewed ``runs/signoff.csv``) and the project's own
-checks on the same layout.
+The figures of the before-and-after table come from the twelfth whole
+sign-off run (commit 30ad25a) and the project's own checks on the same
+layout; the thirteenth whole run (commit 9469f6a), which renewed
+``runs/signoff.csv``, changed the layout only where the BIST done and failed
+bits are held.
 
 Where the clock power goes
 --------------------------
@@ -245,6 +247,46 @@ goal, and setup fell to +0.671 ns, the BIST's port multiplexer path to
 side A's ``u_coef1`` strung through buffers of the drive-one size. That
 trial is not in the flow.
 
+Thirteenth whole run
+--------------------
+
+The repair on the routed database now gives the BIST done and failed bits a
+multiplexer each on their gate's enable and puts an ``sg13g2_buf_2`` in the
+gate's place, so that the eight flops keep their clock arrival (commit
+9469f6a). The thirteenth whole run gives SIGNOFF PASS with 29 checks and
+renews ``runs/signoff.csv``. ``make gate-bist`` and ``make bist-faults`` pass
+on its final netlist, and the clock skew check is the one own check that
+still fails (0.205 ns across ``clk_core`` at the slow corner, the same two
+capture banks 0.109 ns late).
+
+.. list-table:: Twelfth against thirteenth whole run
+   :header-rows: 1
+
+   * - figure
+     - twelfth
+     - thirteenth
+   * - whole chip, standard cells at the virus draw
+     - 66.83 mW, 31.69 mW
+     - 66.89 mW, 31.75 mW (goal 66.90 mW)
+   * - decap, held logic, droop of a virus cycle
+     - 2.848 nF, 0.360 nF, 59.7 mV
+     - 2.848 nF, 0.360 nF, 59.9 mV
+   * - setup (slow, func), hold (fast, every mode)
+     - +0.961 ns, +0.119 ns
+     - +0.962 ns, +0.120 ns
+   * - static IR drop, VDD and VSS
+     - 0.56%, 0.32%
+     - 0.56%, 0.32%
+   * - idle standard-cell power and share
+     - 1.86 mW, 5.83%
+     - 1.93 mW, 6.03%
+   * - own checks that fail
+     - clock-skew, gate-bist, bist-faults
+     - clock-skew
+
+The power goal passes with 0.006 mW to spare: the multiplexers, the buffers
+and seven more hold cells cost 0.07 mW.
+
 Before and after
 ----------------
 
@@ -326,6 +368,6 @@ The droop figures are estimates from the plan's static charge model. No
 simulation of the supply over time was run, and the decap is placed by zone
 without matching each zone's own need: the lane channels hold about a
 quarter of theirs, so the estimate rests on the core sharing the charge
-within a cycle. The power goal's margin is 0.07 mW. The time at which
+within a cycle. The power goal's margin is 0.006 mW. The time at which
 ``scan_en`` falls into the gates' test enables after a shift is not timed in
 any mode (review row G5).
