@@ -356,17 +356,17 @@ fail, and low where only a sign-off check would.
      - Adding the flops' reset to each gate's test enable, as the side gates
        have it, was built and then taken out: the gates' enables then differ
        from the RTL's while the reset is asserted, and the equivalence proof
-       against the RTL failed on 3,250 gated registers. Instead the BIST
-       done and failed bits, which the ring reads right after reset, get
-       their multiplexers back before the clock tree is built, after
-       ``make gate-bist`` read BIST_STATUS 0x0107 after reset on the first
-       layout with the final RTL. Leaving them ungated in synthesis gave a
-       new placement with 0.43 ns of setup, so the change is made on the
-       placed database. Every other gated bank
-       is loaded before any bench reads it, and the specification states the
-       hazard for gate-level simulation.
-     - ``make gate-bist``, the sign-off's gate-level runs from three random
-       starts and all ones
+       against the RTL failed on 3,250 gated registers. Instead the repair on
+       the routed database gives the BIST done and failed bits, which the
+       ring reads right after reset, their multiplexers back and puts a
+       clock buffer in their gate's place, after ``make gate-bist`` read
+       BIST_STATUS 0x0107 after reset on the twelfth whole run's layout.
+       Leaving them ungated in synthesis gave a new placement with 0.43 ns
+       of setup, and doing it before the clock tree a new tree. Every other
+       gated bank is loaded before any bench reads it, and the
+       specification states the hazard for gate-level simulation.
+     - ``make gate-bist``, ``make bist-faults``, the sign-off's gate-level
+       runs from three random starts and all ones
    * - G3
      - The four-bit rule alone gates banks that load in nearly every cycle
        of a pass. The echo control's pass counters (``since_start``,

@@ -1287,8 +1287,8 @@ three bits keep their multiplexers. A bank that loads in nearly every cycle
 of a pass saves nothing and costs the open gate's power. The echo control's
 pass counters (``since_start``, ``tap_address``, ``read_cycles`` and
 ``hist_address``) load in 96% to 99% of the cycles at the virus draw, and
-synthesis is told to leave them ungated. The layout takes the BIST done and
-failed bits out of their gates again (see below).
+synthesis is told to leave them ungated. The repair on the routed database
+takes the BIST done and failed bits out of their gate again (see below).
 
 .. list-table:: Register-level clock gates of each side
    :header-rows: 1
@@ -1328,8 +1328,9 @@ failed bits out of their gates again (see below).
 
 Beside the sides, the settings words take one gate each (50 of 54 flops),
 each decision queue four (52 of 71) and the snapshot one (18 of 20). The
-status units, the register ring and the framer port have none. In all, 65
-gates stand before 3,424 of the 6,613 flops of the function.
+status units, the register ring and the framer port have none on the final
+layout. In all, 65 gates stand before 3,424 of the 6,613 flops of the
+function.
 
 Registers that load on every clock have no enable and stay ungated. These
 are the echo lanes' multipliers, accumulators and coefficient delay lines,
@@ -1359,15 +1360,15 @@ reset asynchronously, so this changes nothing in silicon. A simulation that
 starts with the reset already low, however, applies that reset only at a
 clock edge, and such a bank keeps its random start value until it first
 loads. The status units' BIST done and failed bits, which the ring reads
-right after reset, therefore get their multiplexers back: before it builds
-the clock tree, the layout replaces their gate by one ``sg13g2_mux2_1`` for
-each of the eight flops, which then take the gate's input clock. Every other
-gated bank
-loads before any bench reads it, and the sign-off's gate-level runs of the
-testbench pass from three random starts and from all ones. Adding the bank's
-reset to the test enable would remove the hazard, but it changes each gate's
-enable while the reset is asserted, and the equivalence proof against the RTL
-then fails on every gated register.
+right after reset, therefore get their multiplexers back: the repair on the
+routed database gives each of the eight flops an ``sg13g2_mux2_1`` that holds
+it while the enable is low, and puts an ``sg13g2_buf_2`` in the place of
+their gate, so that the flops keep their clock arrival. Every other gated
+bank loads before any bench reads it, and the sign-off's gate-level runs of
+the testbench pass from three random starts and from all ones. Adding the
+bank's reset to the test enable would remove the hazard everywhere, but it
+changes each gate's enable while the reset is asserted, and the equivalence
+proof against the RTL then fails on every gated register.
 
 A bank that must load during a memory clear or a BIST run has those
 conditions in its own enable, which becomes the gate's enable unchanged. While
