@@ -288,6 +288,445 @@ if {$ungated_flops != 8} {
 }
 stage_message "BIST done and failed bits: 8 flops take multiplexers in place of their clock gates"
 
+# Balance the core clock's registers
+# The tree builder balances the side gates' and register-level gates'
+# subtrees only coarsely, so that a few leaf buffers end well before or
+# after the rest of clk_core. Their registers set the clock's skew, which
+# must stay within 0.15 ns at the slow and typical corners (specification,
+# Clock tree budget). The window of 0.13 ns that already holds the most
+# registers is the goal. A register-level gate whose registers all lie after
+# it moves one level up the tree, onto its buffer's input net, if that net
+# has room under the fanout limit and the move brings its registers nearer
+# the window by about that buffer's delay. A late leaf buffer's parent,
+# then each leaf buffer still outside the window, takes the size that
+# brings its registers nearest it, the smallest among equals, without their
+# clock slew passing 0.12 ns; an early leaf may take a delay cell. A size
+# counts its effect on every register below the parent net, since a larger
+# input slows the siblings too, and a larger cell must fit where it stands,
+# between its row's other logic cells within 20 um, as the decap there
+# gives way; a move would lengthen its wires. A register that is still
+# outside, on a leaf of one or two, moves to a leaf nearby. Timing is the
+# slow corner in func on the routed nets' parasitics; the clock skew check
+# settles the result.
+set balance_clock clk_core
+set balance_width 0.13
+set balance_slew 0.12
+set balance_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set balance_delay_cell sg13g2_dlygate4sd1_1
+set balance_fanout 8
+set balance_reach 20.0
+
+# Logic cells by row, for the room that a larger cell finds where it stands
+set row_cells {}
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_decap* [[$inst getMaster] getName]] || ![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    dict lappend row_cells [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+}
+set row_bounds {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend row_bounds [$box yMin] [list [$box xMin] [$box xMax]]
+}
+
+# Decap cells by row, which give way to a larger cell
+set row_decaps {}
+foreach inst $decaps {
+    dict lappend row_decaps [[$inst getBBox] yMin] $inst
+}
+
+# Span in which a cell can stand without moving a logic cell
+proc balance_span {inst} {
+    set box [$inst getBBox]
+    set reach [dbu $::balance_reach]
+    set left [expr {[$box xMin] - $reach}]
+    set right [expr {[$box xMax] + $reach}]
+    set row_left [$box xMin]
+    set row_right [$box xMax]
+    foreach bounds [dict get $::row_bounds [$box yMin]] {
+        lassign $bounds low high
+        if {$low <= [$box xMin] && $high >= [$box xMax]} {
+            set row_left $low
+            set row_right $high
+        }
+    }
+    set left [expr {max($left, $row_left)}]
+    set right [expr {min($right, $row_right)}]
+    foreach cell [dict get $::row_cells [$box yMin]] {
+        lassign $cell low high name
+        if {$name eq [$inst getName]} continue
+        if {$high <= [$box xMin]} {
+            set left [expr {max($left, $high)}]
+        } elseif {$low >= [$box xMax]} {
+            set right [expr {min($right, $low)}]
+        }
+    }
+    list $left $right
+}
+
+# Stand a cell that grew where it fits in its span, nearest its old place,
+# and take away the decap under it
+proc balance_place {inst span} {
+    lassign $span left right
+    set box [$inst getBBox]
+    set width [$box getDX]
+    set x [$box xMin]
+    if {$x + $width > $right} {
+        set x [expr {$right - $width}]
+    }
+    if {$x < $left} {
+        stage_fail "[$inst getName] does not fit in its row"
+    }
+    set y [$box yMin]
+    set kept {}
+    foreach decap [dict get $::row_decaps $y] {
+        set other [$decap getBBox]
+        if {[$other xMax] <= $x || [$other xMin] >= $x + $width} {
+            lappend kept $decap
+            continue
+        }
+        set index [lsearch -exact $::decaps $decap]
+        set ::decaps [lreplace $::decaps $index $index]
+        dict unset ::cells_before [$decap getName]
+        odb::dbInst_destroy $decap
+        incr ::balance_decaps
+    }
+    dict set ::row_decaps $y $kept
+    $inst setLocation $x $y
+}
+
+# Each register and SRAM clock pin of the clock, with the buffer that drives
+# it and the register-level gate above it
+proc balance_sinks {clock} {
+    set pad [$::block findInst u_pad_$clock]
+    if {$pad eq "NULL"} {
+        stage_fail "pad u_pad_$clock is missing"
+    }
+    set found {}
+    set queue [list [list [[$pad findITerm p2c] getNet] "" u_pad_$clock]]
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue entry]
+        lassign $entry net gate domain
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set name [$inst getName]
+            set master [[$inst getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            if {[$inst findITerm GCLK] ne "NULL" && $pin eq "CLK"} {
+                set next [expr {[string match *clockgate* $name] ? $name : $gate}]
+                lappend queue [list [[$inst findITerm GCLK] getNet] $next $name]
+            } elseif {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+                lappend queue [list [[output_iterm $inst] getNet] $gate $domain]
+            } elseif {$pin eq "CLK" || ([[$inst getMaster] isBlock] && $pin in {A_CLK B_CLK})} {
+                set driver [[[$iterm getNet] getFirstOutput] getInst]
+                lappend found [list $name/$pin [$driver getName] $gate $domain]
+            } elseif {$pin ne "GATE_N" && ![string match sg13g2_antennanp* $master]} {
+                stage_fail "clock load $name/$pin ($master) is of no known kind"
+            }
+        }
+    }
+    return $found
+}
+
+proc balance_latency {name} {
+    set arrival [get_property [get_pins $name] arrival_max_rise]
+    if {$arrival eq "" || abs($arrival) > 1e6} {
+        stage_fail "$name has no arrival"
+    }
+    return $arrival
+}
+
+proc balance_mean {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [balance_latency $pin]}]
+    }
+    expr {$total / [llength $pins]}
+}
+
+proc balance_worst_slew {pins} {
+    set worst 0.0
+    foreach pin $pins {
+        set worst [expr {max($worst, [get_property [get_pins $pin] slew_max_rise])}]
+    }
+    return $worst
+}
+
+# Distance of a latency from the window, 0 inside it
+proc balance_outside {value} {
+    expr {$value < $::window_low ? $::window_low - $value : ($value > $::window_high ? $value - $::window_high : 0.0)}
+}
+
+proc balance_spread {label pins} {
+    set values [lmap pin $pins {balance_latency $pin}]
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    stage_message [format "clock balance %s: %d clock pins of %s from %.3f to %.3f ns, %.3f ns apart" \
+        $label [llength $values] $::balance_clock $low $high [expr {$high - $low}]]
+}
+
+# How far the pins lie outside the window: the worst, and the sum
+proc balance_miss {pins} {
+    set values [lmap pin $pins {balance_outside [balance_latency $pin]}]
+    list [tcl::mathfunc::max 0.0 {*}$values] [tcl::mathop::+ 0.0 {*}$values]
+}
+
+# Try each master on a cell and keep the one that brings the worst pin
+# below its parent net nearest the window, then the worst of its own pins,
+# then the sum of all, and the smallest among equals, without a slew over
+# the limit. A larger input slows the siblings, so all count.
+proc balance_key {own others pins area} {
+    set own_worst [lindex [balance_miss $own] 0]
+    set others_worst [lindex [balance_miss $others] 0]
+    list [expr {max($own_worst, $others_worst)}] $own_worst [lindex [balance_miss $pins] 1] $area
+}
+
+# Worst pins within 5 ps of each other count as equal.
+proc balance_better {key best} {
+    foreach value $key reference $best tolerance {0.005 1e-4 1e-4 1e-4} {
+        if {$value < $reference - $tolerance} {
+            return 1
+        }
+        if {$value > $reference + $tolerance} {
+            return 0
+        }
+    }
+    return 0
+}
+
+proc balance_size {inst masters own pins} {
+    set cell [get_cells [$inst getName]]
+    set original [[$inst getMaster] getName]
+    set span [balance_span $inst]
+    set room [expr {[lindex $span 1] - [lindex $span 0]}]
+    set width [[$inst getMaster] getWidth]
+    set others [lmap pin $pins {if {$pin in $own} continue; set pin}]
+    set best $original
+    set best_key [balance_key $own $others $pins [[$inst getMaster] getArea]]
+    set tried [list [format "%s %.3f/%.3f" $original {*}[lrange $best_key 0 1]]]
+    foreach master $masters {
+        if {$master eq $original} continue
+        if {[[[ord::get_db] findMaster $master] getWidth] > $room} {
+            lappend tried "$master no room"
+            continue
+        }
+        replace_cell $cell $master
+        if {[balance_worst_slew $pins] > $::balance_slew} {
+            lappend tried "$master slew"
+            continue
+        }
+        set key [balance_key $own $others $pins [[[ord::get_db] findMaster $master] getArea]]
+        lappend tried [format "%s %.3f/%.3f" $master {*}[lrange $key 0 1]]
+        if {[balance_better $key $best_key]} {
+            set best $master
+            set best_key $key
+        }
+    }
+    stage_message "clock balance: [$inst getName] as $best of [join $tried {, }] (worst ns outside the window below the parent/of its own)"
+    replace_cell $cell $best
+    if {[[$inst getMaster] getWidth] > $width} {
+        balance_place $inst $span
+    }
+    if {$best ne $original} {
+        set_dont_touch $cell
+        lappend ::balance_resized "[$inst getName] $original $best"
+    }
+    return $best
+}
+
+set_mode func
+set balance_found [balance_sinks $balance_clock]
+set balance_pins [lmap sink $balance_found {lindex $sink 0}]
+balance_spread before $balance_pins
+
+# The window that holds the most pins
+set sorted [lsort -real [lmap pin $balance_pins {balance_latency $pin}]]
+set best_count 0
+set first 0
+for {set last 0} {$last < [llength $sorted]} {incr last} {
+    while {[lindex $sorted $last] - [lindex $sorted $first] > $balance_width} {
+        incr first
+    }
+    if {$last - $first + 1 > $best_count} {
+        set best_count [expr {$last - $first + 1}]
+        set window_low [lindex $sorted $first]
+    }
+}
+set window_high [expr {$window_low + $balance_width}]
+stage_message [format "clock balance: window %.3f to %.3f ns holds %d of %d pins" \
+    $window_low $window_high $best_count [llength $sorted]]
+
+# Register-level gates whose registers come late
+set gate_pins {}
+set leaf_pins {}
+foreach sink $balance_found {
+    lassign $sink pin driver gate
+    if {$gate ne ""} {
+        dict lappend gate_pins $gate $pin
+    }
+    dict lappend leaf_pins $driver $pin
+}
+set rehung {}
+dict for {gate pins} $gate_pins {
+    set mean [balance_mean $pins]
+    if {$mean <= $window_high} continue
+    set inst [$block findInst $gate]
+    set clock_pin [$inst findITerm CLK]
+    set buffer [[[$clock_pin getNet] getFirstOutput] getInst]
+    if {![regexp {^sg13g2_(buf|dlygate)} [[$buffer getMaster] getName]]} continue
+    set parent [[$buffer findITerm A] getNet]
+    set loads [llength [lsearch -all -inline [lmap iterm [$parent getITerms] {$iterm isInputSignal}] 1]]
+    set gain [expr {[balance_latency [$buffer getName]/X] - [balance_latency [$buffer getName]/A]}]
+    set estimate [expr {$mean - $gain}]
+    if {$loads >= $balance_fanout || [balance_outside $estimate] >= [balance_outside $mean]} {
+        stage_message [format "clock balance: gate %s late at %.3f ns stays, its buffer's input net has %d loads, %.3f ns after a move" \
+            $gate $mean $loads $estimate]
+        continue
+    }
+    dict set rehung $gate [list $clock_pin $parent]
+    stage_message [format "clock balance: gate %s at %.3f ns moves onto %s (%d loads) before %s, about %.3f ns" \
+        $gate $mean [$parent getName] $loads [$buffer getName] $estimate]
+}
+
+# Late leaves' parents
+set balance_resized {}
+set balance_decaps 0
+set leaves {}
+dict for {leaf pins} $leaf_pins {
+    set inst [$block findInst $leaf]
+    if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} continue
+    set skip 0
+    foreach sink $balance_found {
+        lassign $sink pin driver gate
+        if {$driver eq $leaf && [dict exists $rehung $gate]} {
+            set skip 1
+        }
+    }
+    if {!$skip} {
+        lappend leaves $leaf
+    }
+}
+set parents {}
+foreach leaf $leaves {
+    if {[balance_mean [dict get $leaf_pins $leaf]] <= $window_high} continue
+    set parent [[[[$block findInst $leaf] findITerm A] getNet] getFirstOutput]
+    if {$parent eq "NULL"} continue
+    set parent [$parent getInst]
+    if {[regexp {^sg13g2_buf} [[$parent getMaster] getName]] && [$parent getName] ni $parents} {
+        lappend parents [$parent getName]
+    }
+}
+# The clock pins below a net, through buffers
+proc balance_pins_below {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set name [[$iterm getInst] getName]
+        if {[dict exists $::leaf_pins $name]} {
+            lappend pins {*}[dict get $::leaf_pins $name]
+        } elseif {[regexp {^sg13g2_(buf|dlygate)} [[[$iterm getInst] getMaster] getName]]} {
+            lappend pins {*}[balance_pins_below [[output_iterm [$iterm getInst]] getNet]]
+        }
+    }
+    return $pins
+}
+
+proc balance_parent_net {inst} {
+    [$inst findITerm A] getNet
+}
+
+foreach name $parents {
+    set inst [$block findInst $name]
+    set pins [balance_pins_below [balance_parent_net $inst]]
+    set own [balance_pins_below [[output_iterm $inst] getNet]]
+    if {[llength $own] > 0} {
+        balance_size $inst $balance_cells $own $pins
+    }
+}
+
+# Leaves still outside the window
+foreach leaf $leaves {
+    set pins [dict get $leaf_pins $leaf]
+    set mean [balance_mean $pins]
+    if {[balance_outside $mean] == 0.0} continue
+    set masters $balance_cells
+    if {$mean < $window_low} {
+        lappend masters $balance_delay_cell
+    }
+    set inst [$block findInst $leaf]
+    balance_size $inst $masters $pins [balance_pins_below [balance_parent_net $inst]]
+}
+foreach line $balance_resized {
+    stage_message "clock balance: resized $line"
+}
+balance_spread "after sizing" $balance_pins
+
+# A register left outside the window on a leaf of one or two registers
+# moves to the nearest leaf buffer of the same gate within 40 um whose
+# registers lie in the window, 0.01 ns inside its edges, and which drives
+# fewer than eight pins. A leaf buffer left without a load goes.
+set leaf_domain {}
+foreach sink $balance_found {
+    lassign $sink pin driver gate domain
+    dict set leaf_domain $driver $domain
+}
+set balance_moved {}
+set balance_removed {}
+foreach leaf $leaves {
+    set pins [dict get $leaf_pins $leaf]
+    if {[llength $pins] > 2} continue
+    foreach pin $pins {
+        set value [balance_latency $pin]
+        if {[balance_outside $value] == 0.0} continue
+        lassign [split $pin /] register_name
+        lassign [[$block findInst $register_name] getLocation] px py
+        set nearest ""
+        set nearest_distance [dbu 40.0]
+        foreach other $leaves {
+            if {$other eq $leaf || [dict get $leaf_domain $other] ne [dict get $leaf_domain $leaf]} continue
+            set other_pins [dict get $leaf_pins $other]
+            if {[llength $other_pins] == 0 || [llength $other_pins] >= $balance_fanout} continue
+            set mean [balance_mean $other_pins]
+            if {$mean < $window_low + 0.01 || $mean > $window_high - 0.01} continue
+            lassign [[$block findInst $other] getLocation] ox oy
+            set distance [expr {abs($ox - $px) + abs($oy - $py)}]
+            if {$distance < $nearest_distance} {
+                set nearest $other
+                set nearest_distance $distance
+            }
+        }
+        if {$nearest eq ""} {
+            stage_message [format "clock balance: %s at %.3f ns finds no leaf buffer to move to" $pin $value]
+            continue
+        }
+        set iterm [[$block findInst $register_name] findITerm [lindex [split $pin /] 1]]
+        $iterm disconnect
+        $iterm connect [[output_iterm [$block findInst $nearest]] getNet]
+        dict lappend leaf_pins $nearest $pin
+        dict set leaf_pins $leaf [lsearch -all -inline -not -exact [dict get $leaf_pins $leaf] $pin]
+        lappend balance_moved $pin
+        stage_message [format "clock balance: %s at %.3f ns moves from %s to %s, %.1f um away" \
+            $pin $value $leaf $nearest [expr {$nearest_distance / double([$block getDbUnitsPerMicron])}]]
+    }
+    if {[llength [dict get $leaf_pins $leaf]] == 0} {
+        set inst [$block findInst $leaf]
+        foreach iterm [$inst getITerms] {
+            $iterm disconnect
+        }
+        odb::dbInst_destroy $inst
+        lappend balance_removed $leaf
+    }
+}
+
+# Move the late gates
+dict for {gate move} $rehung {
+    lassign $move clock_pin parent
+    $clock_pin disconnect
+    $clock_pin connect $parent
+}
+stage_message "clock balance: [llength $balance_resized] buffers resized, $balance_decaps decap cells gave them room, [llength $balance_moved] registers moved to another leaf, [llength $balance_removed] buffers removed, [dict size $rehung] register-level gates moved up the tree"
+
 # Repair
 # Hold keeps 0.12 ns in hand over the constraints' uncertainty, so that
 # every mode keeps 0.10 ns at sign-off. The resizer's own hold repair strung

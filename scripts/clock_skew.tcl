@@ -272,6 +272,20 @@ foreach sink $sinks {
     dict set latencies $pin [latency $pin $edge]
 }
 
+# List every sink, latest first, with the buffer or gate that drives it
+file mkdir $work_dir
+set sink_file $work_dir/sinks_$corner.rpt
+set sink_report [open $sink_file w]
+puts $sink_report "# Clock sinks at the $corner corner, latest first, written by scripts/clock_skew.tcl from $def_file"
+puts $sink_report [format "%-56s %-8s %-8s %-7s %-5s %10s  %-40s %s" pin kind clock subtree edge latency_ns driver register_gate]
+set ordered [lmap sink $sinks {list [dict get $latencies [lindex $sink 0]] $sink}]
+foreach entry [lsort -real -decreasing -index 0 $ordered] {
+    lassign [lindex $entry 1] pin kind clock subtree edge driver gate
+    puts $sink_report [format "%-56s %-8s %-8s %-7s %-5s %10.3f  %-40s %s" $pin $kind $clock $subtree $edge \
+        [dict get $latencies $pin] $driver [expr {$gate eq "" ? "-" : $gate}]]
+}
+close $sink_report
+
 # Compare with the budget
 proc spread {values} {
     set low [tcl::mathfunc::min {*}$values]
