@@ -338,12 +338,17 @@ fail, and low where only a sign-off check would.
      - The tree is built to 0.10 ns of skew, and ``make clock-skew`` counts
        each gate's registers in its subtree and holds each gate's mean
        within 0.10 ns of that subtree's mean. Hold repair keeps 0.12 ns at
-       the fast corner in every mode. On the twelfth whole run's layout the
-       port B capture banks, one gate each along an SRAM pin edge, still
-       come 0.109 ns late and ``clk_core`` spreads over 0.209 ns, which
-       stands in ``signoff/pending``.
-     - ``make clock-skew`` (missed), the sign-off's slack check,
-       ``runs/power_recovery.rst``
+       the fast corner in every mode. On the twelfth and thirteenth whole
+       runs' layouts the port B capture banks, one gate each along an SRAM
+       pin edge, still came 0.109 ns late and ``clk_core`` spread over
+       0.205 to 0.209 ns. The repair on the routed database now balances
+       ``clk_core``: late gates move one level up the tree, leaf buffers
+       outside a 0.13 ns window take new sizes, and a lone late or early
+       register moves to a nearby leaf. On the fourteenth whole run's
+       layout ``clk_core`` registers lie 0.136 ns apart at the slow corner
+       and every bank within 0.052 ns of its subtree.
+     - ``make clock-skew`` (passes on the fourteenth whole run), the
+       sign-off's slack check, ``runs/power_recovery.rst``
    * - G2
      - A gate-level run that starts with the reset already low applies the
        reset only at a clock edge. A bank whose enable is low in reset, such

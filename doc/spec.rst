@@ -240,46 +240,50 @@ its registers must stay within 0.10 ns of the mean of the subtree that it
 hangs on, so that no bank drifts toward the edge of the 0.15 ns register skew
 on its own. ``make clock-skew`` reports every gate against this limit.
 
-.. list-table:: Clock tree on the layout of the twelfth whole sign-off run, commit 30ad25a (``make clock-skew``)
+.. list-table:: Clock tree on the layout of the fourteenth whole sign-off run, commit 4c57065 (``make clock-skew``)
    :header-rows: 1
 
    * - figure
      - slow
      - typical
    * - ``clk_core`` register skew, side A, side B, ungated, whole clock
-     - 0.135, 0.190, 0.129, 0.209 ns
-     - 0.086, 0.149, 0.072, 0.150 ns
+     - 0.126, 0.134, 0.097, 0.136 ns
+     - 0.079, 0.127, 0.061, 0.127 ns
    * - ``clk_core`` subtree means apart
-     - 0.013 ns
-     - 0.013 ns
+     - 0.006 ns
+     - 0.009 ns
    * - register-level gates, largest offset of a bank's mean from its
        subtree's
-     - 0.109 ns (port B capture banks of side B's coefficient SRAMs)
-     - 0.087 ns
+     - -0.052 ns
+     - -0.038 ns
    * - ``clk_afe`` register skew, whole clock, and subtree means apart
-     - 0.085 and 0.045 ns
-     - 0.082 and 0.037 ns
+     - 0.086 and 0.045 ns
+     - 0.083 and 0.038 ns
    * - ``clk_ring`` register skew
-     - 0.033 ns
-     - 0.029 ns
+     - 0.030 ns
+     - 0.027 ns
    * - latest register, ``clk_core``, ``clk_afe``, ``clk_ring``
-     - 2.294, 1.780, 1.659 ns
-     - 1.471, 1.139, 1.060 ns
+     - 2.256, 1.781, 1.661 ns
+     - 1.449, 1.141, 1.061 ns
    * - lockup latches, falling edge, latest
-     - 2.725 ns
-     - 1.732 ns
+     - 2.727 ns
+     - 1.735 ns
 
-This layout misses the budget. Port B's capture flops of each SRAM stand in
-a row along its pin edge, and with one clock gate for the bank their tree
-ends up to 0.11 ns after the leaf buffers of port A's capture flops beside
-them. The register skew of ``clk_core`` reaches 0.209 ns at the slow corner
-against 0.15 ns, and the two banks of side B's coefficient SRAMs lie 0.109 ns
-after their subtree's mean against 0.10 ns. On a trial layout a copy of the
-gate for every eight of these flops, placed among them, brought the register
-skew to 0.137 ns and every bank within 0.071 ns. That layout, which also gave
-the BIST done and failed bits their multiplexers back, drew 67.21 mW at the
-virus draw, over the 66.90 mW goal, and kept only +0.671 ns of setup
-(``runs/power_recovery.rst``), so neither change is in the flow yet.
+The tree builder alone does not meet this budget with the register-level
+gates. Port B's capture flops of each SRAM stand in a row along its pin edge,
+and with one clock gate for the bank their tree ended up to 0.11 ns after
+the leaf buffers of port A's capture flops beside them; a cluster of side
+B's lane registers behind a weak buffer ended 0.11 ns after the clock's
+mean, and a few early leaves 0.09 ns before it. On the thirteenth whole
+run's layout ``clk_core`` registers spread over 0.205 ns at the slow corner.
+The repair on the routed database therefore balances ``clk_core``: it takes
+the 0.13 ns window that already holds the most clock pins, moves a
+register-level gate whose registers all come late one level up the tree,
+sizes the buffers of leaves outside the window where the larger cell fits,
+and moves a register left outside on a leaf of one or two to a nearby leaf
+(``flow/README.rst``). A copy of the gate for every eight capture flops
+also met the budget on a trial layout, but cost the power goal or 0.3 ns of
+setup (``runs/power_recovery.rst``).
 
 Datapath arithmetic
 -------------------

@@ -319,3 +319,23 @@ design. A record of each run stands beside this table.
      - 0
      - 799,586
      - ``power_recovery.rst``
+   * - clock balance trials in the routed-database repair, three rounds
+     - 4c57065 and three earlier drafts
+     - clock skew check and sign-off power
+     - +0.999
+     - 0
+     - +0.117
+     - 1
+     - 0
+     -
+     - ``power_recovery.rst``
+   * - fourteenth whole run, clk_core balanced on the routed database, record renewed
+     - 4c57065
+     - sign-off, PASS; every own check passes
+     - +0.999
+     - 0
+     - +0.117
+     - 1
+     - 0
+     - 799,550
+     - ``power_recovery.rst``

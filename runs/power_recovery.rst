@@ -12,11 +12,12 @@ tree. Only the four side gates near the roots stopped any of it.
 The work below gates the register banks' clocks by their load conditions,
 brings the standard-cell power at the virus draw within what the decap and
 the held logic can supply with 60 mV of droop, and keeps the other targets.
-The figures of the before-and-after table come from the twelfth whole
-sign-off run (commit 30ad25a) and the project's own checks on the same
-layout; the thirteenth whole run (commit 9469f6a), which renewed
-``runs/signoff.csv``, changed the layout only where the BIST done and failed
-bits are held.
+The figures of the before-and-after table come from the fourteenth whole
+sign-off run (commit 4c57065), which renewed ``runs/signoff.csv``, and the
+project's own checks on the same layout. The unit table below was written
+from the twelfth whole run (commit 30ad25a); the thirteenth and fourteenth
+runs changed only the routed-database repair, where the BIST done and failed
+bits are held and ``clk_core`` is balanced.
 
 Where the clock power goes
 --------------------------
@@ -287,24 +288,113 @@ capture banks 0.109 ns late).
 The power goal passes with 0.006 mW to spare: the multiplexers, the buffers
 and seven more hold cells cost 0.07 mW.
 
+Clock balance and the fourteenth whole run
+------------------------------------------
+
+A scratch trial after the thirteenth run hung the clock pins of side B's two
+port B capture gates one tree level earlier, onto parent nets with one and
+two loads. Every register-level gate then came within 0.051 ns of its
+subtree, but ``clk_core`` still spread over 0.205 ns at the slow corner. The
+clock skew check now lists every clock sink, latest first
+(``sinks_slow.rpt``), and that list gave the second cause: 18 lane registers
+of side B under three leaf buffers, all behind one ``sg13g2_buf_2`` that
+drove five leaves, ended at 2.297 ns, 0.11 ns after the clock's mean, and
+the reset synchronizer, the BIST status bits and four leaves of eight flops
+lay 0.07 to 0.09 ns before it. Between them, 95% of the registers lay within
+0.10 ns.
+
+The repair on the routed database now balances ``clk_core`` (commit
+4c57065, ``flow/README.rst``). It takes the 0.13 ns window that holds the
+most clock pins, moves the two late capture gates up the tree, sizes the
+late leaves' parent and the leaves still outside the window, and moves a
+register left outside on a leaf of one or two to a nearby leaf. Three drafts
+came before it, each judged by the clock skew check on its final layout:
+
+.. list-table:: Clock balance drafts, slow corner, ``clk_core``
+   :header-rows: 1
+
+   * - draft
+     - what it changed
+     - register skew, whole clock
+     - what limited it
+   * - gates moved up, leaves sized by their own registers alone
+     - 2 gates, 11 buffers resized
+     - 0.165 ns
+     - larger cells were moved up to 95 um by the resizer's legalization,
+       and a larger leaf slowed its siblings by 0.03 ns
+   * - sizes judged by every pin under the parent net, larger cells placed
+       where they stand
+     - 2 gates, 8 buffers
+     - 0.164 ns
+     - one reset synchronizer flop at 2.092 ns on a buffer boxed in by
+       other cells, and an SRAM pin at 2.111 ns
+   * - the worst pin under the parent net first, a register moved to a
+       nearby leaf
+     - 2 gates, 9 buffers, 1 register moved, 1 buffer removed
+     - 0.136 ns
+     - passes; setup +0.999 ns, hold +0.117 ns, 66.879 mW
+
+The fourteenth whole run, on commit 4c57065, gives SIGNOFF PASS with 29
+checks and renews ``runs/signoff.csv``. Every own check passes and fails on
+its planted fault, and ``signoff/pending`` is empty.
+
+.. list-table:: Thirteenth against fourteenth whole run
+   :header-rows: 1
+
+   * - figure
+     - thirteenth
+     - fourteenth
+   * - whole chip, standard cells at the virus draw
+     - 66.89 mW, 31.75 mW
+     - 66.88 mW, 31.74 mW (goal 66.90 mW)
+   * - decap, held logic, droop of a virus cycle
+     - 2.848 nF, 0.360 nF, 59.9 mV
+     - 2.848 nF (84,094 cells, 19 fewer), 0.360 nF, 59.9 mV
+   * - setup (slow, func), hold (fast, every mode)
+     - +0.962 ns, +0.120 ns
+     - +0.999 ns, +0.117 ns
+   * - setup at the 1.080 V that the droop leaves, and where it reaches 0
+     - +0.962 ns, 1.028 V
+     - +0.999 ns, 1.025 V
+   * - ``clk_core`` register skew, slow corner: side A, side B, ungated,
+       whole clock
+     - 0.135, 0.190, 0.129, 0.205 ns
+     - 0.126, 0.134, 0.097, 0.136 ns
+   * - ``clk_core`` register skew, typical corner, whole clock
+     - 0.151 ns
+     - 0.127 ns
+   * - register-level gates, largest offset from the subtree mean, slow
+     - +0.109 ns
+     - -0.052 ns
+   * - idle standard-cell power and share
+     - 1.93 mW, 6.03%
+     - 1.92 mW, 5.99%
+   * - own checks that fail
+     - clock-skew
+     - none
+
+The goal now has 0.021 mW to spare. With the 2.8475 nF of decap that this
+layout keeps, the plan's method allows 31.757 mW for the standard cells,
+0.017 mW more than they draw.
+
 Before and after
 ----------------
 
-.. list-table:: Release 1.3 against the twelfth whole run
+.. list-table:: Release 1.3 against the fourteenth whole run
    :header-rows: 1
 
    * - figure
      - release 1.3
-     - twelfth whole run
+     - fourteenth whole run
    * - standard cells at the virus draw
      - 53.52 mW
-     - 31.69 mW
+     - 31.74 mW
    * - of which flops (sign-off's sequential group)
      - 34.79 mW
-     - 19.34 mW
+     - 19.39 mW
    * - of which clock tree and gates
      - 15.16 mW
-     - 9.07 mW
+     - 9.08 mW
    * - of which other logic
      - 3.57 mW
      - 3.27 mW
@@ -313,50 +403,51 @@ Before and after
      - 34.25 mW, 0.89 mW
    * - whole chip at the virus draw
      - 88.66 mW
-     - 66.83 mW
+     - 66.88 mW
    * - standard cells with both sides inactive (``make idle-power``), and its share of the virus draw
      - 3.68 mW, 6.84%
-     - 1.86 mW, 5.83%
+     - 1.92 mW, 5.99%
    * - charge of a virus cycle, decap, held logic
      - 318 pC, 2.52 nF, 0.38 nF
-     - 191.6 pC, 2.848 nF, 0.360 nF
+     - 192.0 pC, 2.848 nF, 0.360 nF
    * - decap that the plan needs for 60 mV
      - 4.93 nF
-     - 2.83 nF
+     - 2.84 nF
    * - droop of a virus cycle, plan's estimate
      - about 109 mV
-     - about 59.7 mV
+     - about 59.9 mV
    * - setup slack at the supply that the droop leaves (``make droop-margin``)
      - +0.139 ns at 1.031 V
-     - +0.961 ns at 1.080 V; slack reaches 0 at 1.028 V, 52 mV below the
+     - +0.999 ns at 1.080 V; slack reaches 0 at 1.025 V, 55 mV below the
        slow corner
    * - static IR drop, VDD and VSS
      - 0.69% and 0.42%
      - 0.56% and 0.32%
    * - setup at the slow corner, func and mbist
      - +1.004 ns
-     - +0.961 ns
+     - +0.999 ns
    * - hold at the fast corner, every mode
      - +0.120 ns
-     - +0.119 ns
+     - +0.117 ns
    * - clock gates, side and register-level
      - 4 and 0
-     - 4 and 67
+     - 4 and 65 (synthesis infers 67; the repair on the routed database puts
+       buffers in place of the two status units' gates)
    * - clock tree cells
      - 1,257
-     - 1,286
+     - 1,287 (the clock skew check's count of buffers and delay cells)
    * - ``clk_core`` register skew, slow corner: side A, side B, ungated, whole clock
      - 0.081, 0.115, 0.088, 0.121 ns
-     - 0.135, 0.190, 0.129, 0.209 ns, over the 0.15 ns budget
+     - 0.126, 0.134, 0.097, 0.136 ns
    * - subtree means apart, ``clk_core`` and ``clk_afe``, slow corner
      - 0.027 and 0.019 ns
-     - 0.013 and 0.045 ns
+     - 0.006 and 0.045 ns
    * - logic cells, synthesized cells
      - 41,143, 42,982
      - 35,986, 37,042
    * - standard-cell area, core utilization
      - 847,154 um2, 53.0%
-     - 799,485 um2, 51.1%
+     - 799,550 um2, 51.1%
    * - router violations, DRC markers
      - 0, 0
      - 0, 0
