@@ -339,3 +339,13 @@ design. A record of each run stands beside this table.
      - 0
      - 799,550
      - ``power_recovery.rst``
+   * - release 1.4 run, clean clone, release bars
+     - 949c75b
+     - sign-off, PASS; every own check passed
+     - +0.999
+     - 0
+     - +0.117
+     - 1
+     - 0
+     - 799,550
+     - ``release.rst``

@@ -443,7 +443,7 @@ Before and after
      - 0.027 and 0.019 ns
      - 0.006 and 0.045 ns
    * - logic cells, synthesized cells
-     - 41,143, 42,982
+     - 41,143, 42,946
      - 35,986, 37,042
    * - standard-cell area, core utilization
      - 847,154 um2, 53.0%

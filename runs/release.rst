@@ -1,6 +1,179 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+The release run rebuilt the chip from a clean clone of commit 949c75b into an
+empty build folder, with the command::
+
+   make signoff RELEASE=1 THREADS=8
+
+It ran synthesis with the register-level clock gates, every layout stage,
+the repair on the routed database with the BIST status multiplexers and the
+``clk_core`` balance, the GDS and the views, then ``signoff run
+signoff/tynset.toml --release``, then every own check with its planted fault
+and the hand-off package. It started at 03:25 UTC on 25 December and ended
+at 04:41 UTC, 76 minutes in all, on a machine that ran the continuous
+integration beside it for eight minutes of its first half hour; its log ends
+with no error from make. The commit titled
+"Release 1.4" (tag ``v1.4``) adds only documents and this record to 949c75b
+and 7584d3c, which carried the fourteenth run's figures into the documents.
+Against release 1.3 it brings register-level clock gating inferred in
+synthesis (67 gates before 3,432 flops), the enable flop of port B's capture
+registers in the SRAM wrappers (``rtl_freeze.rst``), the decap in the
+repair rooms, the tree built to 0.10 ns, the BIST status multiplexers and
+the ``clk_core`` balance in the repair on the routed database, the
+droop-based power goal in ``signoff/tynset.toml``, and the record that the
+fourteenth whole run renewed (``power_recovery.rst``). The testbench and its
+cases are those of release 1.3, as the locked limits hold them.
+
+The layout came out as in the fourteenth whole run: its ``final.def`` is
+equal byte for byte to that run's, and the clock balance made the same nine
+resizes, one register move and two gate moves. The record item passed 21 of
+21, and all 244 figures of the run's ``report.json`` equalled the
+fourteenth run's except the RTL simulation's time.
+
+Sign-off
+~~~~~~~~
+
+.. code-block:: none
+
+    PASS  bench        17 of 17 items passed, 149 s
+    PASS  slack        63 of 63 items passed, 189 s
+    PASS  coverage     3 of 3 items passed, 189 s
+    PASS  clocks       27 of 27 items passed, 244 s
+    PASS  gatesim      24 of 24 items passed, 404 s
+    PASS  power        5 of 5 items passed, 410 s
+    PASS  ir           2 of 2 items passed, 609 s
+    PASS  rtl          7 of 7 items passed, 652 s
+            note: not a full proof: 618 of 21441 compare points rest on 20000 random cycles (u_core.u_side_a.u_ffe.error_level[10], u_core.u_side_a.u_ffe.error_level[11], u_core.u_side_a.u_ffe.error_level[12] and 615 more)
+    PASS  mutants      2 of 2 items passed, 678 s
+    PASS  routing      5 of 5 items passed, 769 s
+    PASS  drc          3 of 3 items passed, 1109 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  lvs          21 of 21 items passed, 1220 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS tynset: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - release 1.4
+   * - setup slack, slow corner (func and mbist; shift)
+     - +1.004 ns; +15.66 ns
+     - +0.999 ns; +15.74 ns
+   * - hold slack, fast corner, every mode
+     - +0.120 ns
+     - +0.117 ns
+   * - power at the virus draw (estimate on the SRAMs' typical view), of it
+       standard cells
+     - 88.66 mW, 53.52 mW
+     - 66.88 mW, 31.74 mW (goal 66.90 mW)
+   * - IR drop, VDD and VSS
+     - 0.69% and 0.42%
+     - 0.56% and 0.32%
+   * - standard-cell area (decap and fill not counted)
+     - 847,154 um2, 11,322 um2 of it spare cells
+     - 799,550 um2, 11,322 um2 of it spare cells
+   * - logic cells, synthesized cells
+     - 41,143; 42,946
+     - 35,986; 37,042
+   * - clock gates, side and register-level
+     - 4 and 0
+     - 4 and 65
+   * - ``clk_core`` register skew, slow corner
+     - 0.121 ns
+     - 0.136 ns
+   * - decap cells
+     - 75,335, 2.52 nF
+     - 84,094, 2.848 nF
+   * - droop margin (``make droop-margin``)
+     - +0.139 ns at 1.031 V
+     - +0.999 ns at 1.080 V
+   * - coverage of lines and branches, mutants caught (all, control)
+     - 99.05%, 97.95%; 93%, 80%
+     - 99.07%, 98.00%; 93%, 80%
+
+The mutant survivors are those of release 1.3 (27, 33, 96, 100, 101 and
+104).
+
+Own checks
+~~~~~~~~~~
+
+.. code-block:: none
+
+    scan: PASS chain 0, 3382 bits arrive after exactly 3318 shifts
+    scan: PASS chain 1, 3405 bits arrive after exactly 3295 shifts
+    four_state: PASS 14 and 12 DAC frames, 9 and 7 valid decisions
+    reset_clear: PASS all 434 register signals known after the minimum rst_n with the clocks stopped
+    power: PASS idle 1.9166 mW is 5.99% of the power virus's 32.0091 mW, against at most 15%
+    utilization: left out as spare cells, 720 cells of 11322 um2 (spare_*)
+    utilization: PASS utilization 51.1% against at most 53%
+    utilization: 51.6% with the spare cells, which the target does not count
+    gate_bist: PASS sides A and B of build/tynset/views/tynset_chip.v, March C- finds no fault in the six SRAMs
+    gate_bist: PASS RTL, each of the 24 held read bits sets exactly its own SRAM's fail bit, and the clean runs pass
+    gate_bist: PASS build/tynset/views/tynset_chip.v, each of the 24 held read bits sets exactly its own SRAM's fail bit, and the clean runs pass
+    idle_clocks: PASS RTL, each side's gated clocks stop while it is inactive and run while it is active
+    idle_clocks: PASS build/tynset/views/tynset_chip.v, each side's gated clocks stop while it is inactive and run while it is active
+    clock_skew: slow clk_core whole clock         6226 registers  insertion 2.120 2.181 2.256 ns  skew 0.136 ns (at most 0.15)  subtree means 0.006 ns apart (at most 0.05)
+    clock_skew: typ clk_core whole clock         6226 registers  insertion 1.322 1.382 1.449 ns  skew 0.127 ns (at most 0.15)  subtree means 0.009 ns apart (at most 0.05)
+    clock_skew: PASS
+    current_density: PASS worst 44.9% of the limit at 1.25 times the virus draw, Metal1 on VSS at (1956.840, 642.438) in rails
+    decap_capacitance: PASS 9 runs of 6 cells in 1.5 s, table in build/checks/decap_capacitance/decap_capacitance.csv
+    spare_map: PASS 40 of 40 clusters hold the planned 18 cells (a21oi 1, buf 1, flop 2, inv 2, mux2 1, nand2 2, nand3 1, nor2 2, o21ai 1, tie 4, xor2 1)
+    spare_map: PASS 0 spare cells stand on an SRAM grown by 20 um, of 6 SRAMs
+    spare_map: PASS 80 of 80 spare flops take a clock that no register-level clock gate stops, 0 behind one, 0 not traced
+    droop_delay: 50 passed, 0 failed
+    droop_margin: setup slack reaches 0 at 1.025 V, 55 mV below the slow corner
+    droop_margin: PASS setup slack 0.999 ns at the predicted 1.080 V
+    scan-shift: failed on the planted fault, as it must
+    four-state: failed on the planted fault, as it must
+    reset-clear: failed on the planted fault, as it must
+    idle-power: failed on the planted fault, as it must
+    utilization: failed on the planted fault, as it must
+    gate-bist: failed on the planted fault, as it must
+    bist-faults-rtl: failed on the planted fault, as it must
+    bist-faults: failed on the planted fault, as it must
+    idle-clocks-rtl: failed on the planted fault, as it must
+    idle-clocks: failed on the planted fault, as it must
+    clock-skew: failed on the planted fault, as it must
+    clock-skew-gate: failed on the planted fault, as it must
+    current-density: failed on the planted fault, as it must
+    decap-capacitance: failed on the planted fault, as it must
+    spare-map: failed on the planted fault, as it must
+    droop-delay: failed on the planted fault, as it must
+    droop-margin: failed on the planted fault, as it must
+    check-floorplan-fails: the check failed both wrong floorplans, as it must
+    model: 66 passed, 0 failed
+    handoff: clock-to-output delays of 10 outputs rise from the fast view through the typical to the slow one
+    handoff: PASS 12 views in build/handoff, listed in MANIFEST.txt
+    handoff-fails: the package refused a missing view, as it must
+    handoff-fails: the package refused a fast view with the slow corner's delays, as it must
+    make exit 0
+
+Skipped or unchecked
+~~~~~~~~~~~~~~~~~~~~
+
+- The release bars leave out the kit's extra DRC rules for a design of over
+  10,000 cells; the fourteenth whole run ran them on the same ``final.def``
+  and passed.
+- The sign-off RTL comparison left 618 of 21,441 compare points on 20,000
+  random cycles rather than a proof.
+- The droop figures are estimates from the plan's static charge model and
+  static timing with simulated stage delays; the power goal has 0.021 mW to
+  spare and the ``clk_core`` skew 0.014 ns (``power_recovery.rst``).
+- The clock skew check covers the slow and typical corners, not the fast
+  one, and two leaves of the tree are delay cells.
+- No mode times the fall of ``scan_en`` into the register-level gates' test
+  enables (design review G5).
+- The points of the earlier releases below on pad-rule markers, antennas at
+  the pads, power, IR, delay-free gate simulation, the reset sweep, the echo
+  step assertion and the bench's run time stand, listed in ``README.rst``.
+
 Release 1.3
 -----------
 
