@@ -177,6 +177,13 @@ Skipped or unchecked
 Release 1.3
 -----------
 
+Release 1.3 was built again from a clean clone of its tag on 25 December,
+after release 1.4, with the same command, in 77 minutes: SIGNOFF PASS with
+30 checks under the release bars, the record item 20 of 20 against release
+1.3's own record, every own check passing and failing on its planted fault,
+and the hand-off package. Its ``final.def`` equals that of the release 1.3
+run below byte for byte.
+
 The release run rebuilt the chip from a clean clone of commit 90725c5 into an
 empty build folder, with the command::
 
