@@ -42,7 +42,7 @@ SRAM_LEFS := $(foreach sram,$(SRAMS),$(SRAM_KIT)/lef/$(sram).lef)
 LEFS := $(TECH_LEF) $(STDCELL_LEF) $(PAD_LEF) $(BOND_LEF) $(SRAM_LEFS)
 
 # constraints
-MODES := func shift mbist
+MODES := func shift capture mbist
 SDC_FILES := $(foreach mode,$(MODES),constraints/tynset_$(mode).sdc)
 SYNTH_SDC := constraints/tynset_func.sdc
 

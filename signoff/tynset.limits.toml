@@ -46,9 +46,10 @@ modes = ["func", "mbist"]
 period_ns = 100.0
 uncertainty_ns = [0.05, 3.0]
 
+# The tester drives every clock pin at 25 MHz in scan shift and in capture.
 [[timing.clock]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
 
@@ -75,7 +76,7 @@ against = "pin"
 
 [[timing.port]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 12.0]
 output_ns = [0.0, 12.0]
 against = "pin"

@@ -19,6 +19,10 @@ name = "shift"
 sdc = ["constraints/tynset_shift.sdc"]
 
 [[mode]]
+name = "capture"
+sdc = ["constraints/tynset_capture.sdc"]
+
+[[mode]]
 name = "mbist"
 sdc = ["constraints/tynset_mbist.sdc"]
 
@@ -75,8 +79,8 @@ reason = "The chip reset pin is asserted asynchronously and released through the
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-modes = ["shift"]
-reason = "In scan shift test_mode bypasses the reset synchronizers and the tester holds rst_n high."
+modes = ["shift", "capture"]
+reason = "In scan shift and capture test_mode bypasses the reset synchronizers and the tester holds rst_n high."
 
 [[crossing]]
 scheme = "reset"
