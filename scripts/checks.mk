@@ -7,6 +7,8 @@ CHECK_DEF = $(firstword $(wildcard $(FINAL_DEF)) $(PLACED_DEF))
 CHECK_LIBS = STDCELL_LIB_SLOW=$(STDCELL_LIB_SLOW) PAD_LIB_SLOW=$(PAD_LIB_SLOW) THREADS=$(THREADS)
 
 SCAN_SHIFT = SCAN_NETLIST=$(CHECK_NETLIST) SCAN_CHAINS=$(LAYOUT_DIR)/scan_chains.txt $(CHECK_LIBS) scripts/scan_shift.sh
+SCAN_CAPTURE = SCAN_CAPTURE_NETLIST=$(CHECK_NETLIST) SCAN_CAPTURE_CHAINS=$(LAYOUT_DIR)/scan_chains.txt $(CHECK_LIBS) \
+  scripts/scan_capture.sh
 GATE_BIST = GATE_BIST_NETLIST=$(CHECK_NETLIST) $(CHECK_LIBS) scripts/gate_bist.sh
 IDLE_CLOCKS = IDLE_CLOCKS_NETLIST=$(CHECK_NETLIST) $(CHECK_LIBS) scripts/idle_clocks.sh
 FOUR_STATE = FOUR_STATE_SIM="$(FOUR_STATE_SIM)" FOUR_STATE_NETLIST=$(CHECK_NETLIST) $(CHECK_LIBS) scripts/four_state.sh
@@ -23,20 +25,23 @@ IR_DIR ?= $(BUILD)/signoff/tynset/ir
 IR_DEF ?= $(firstword $(wildcard $(BUILD)/signoff/tynset/layout/final.def) $(FINAL_DEF))
 CURRENT_DENSITY = python3 scripts/current_density.py --ir $(IR_DIR) --def $(IR_DEF) $(foreach lef,$(LEFS),--lef $(lef))
 
-.PHONY: checks checks-fail scan-shift scan-shift-fails four-state four-state-fails \
+.PHONY: checks checks-fail scan-shift scan-shift-fails scan-capture scan-capture-fails four-state four-state-fails \
         idle-power idle-power-fails utilization utilization-fails gate-bist gate-bist-fails \
         bist-faults bist-faults-fails idle-clocks idle-clocks-fails clock-skew clock-skew-fails \
         reset-clear reset-clear-fails current-density current-density-fails
 
-checks: scan-shift four-state reset-clear idle-power utilization gate-bist bist-faults idle-clocks clock-skew \
+checks: scan-shift scan-capture four-state reset-clear idle-power utilization gate-bist bist-faults idle-clocks clock-skew \
         current-density decap-capacitance spare-map droop-margin
 
-checks-fail: scan-shift-fails four-state-fails reset-clear-fails idle-power-fails utilization-fails gate-bist-fails \
+checks-fail: scan-shift-fails scan-capture-fails four-state-fails reset-clear-fails idle-power-fails utilization-fails gate-bist-fails \
              bist-faults-fails idle-clocks-fails clock-skew-fails current-density-fails decap-capacitance-fails \
              spare-map-fails droop-delay-fails droop-margin-fails
 
 scan-shift:
 	@$(SCAN_SHIFT) --dir $(CHECK_DIR)/scan
+
+scan-capture:
+	@$(SCAN_CAPTURE) --dir $(CHECK_DIR)/scan_capture
 
 four-state:
 	@$(FOUR_STATE) --dir $(CHECK_DIR)/four_state
@@ -81,6 +86,12 @@ endef
 
 scan-shift-fails:
 	$(call must_fail,scan-shift,$(SCAN_SHIFT) --dir $(CHECK_DIR)/scan_fault,^scan: FAIL chain 0)
+
+scan-capture-fails:
+	$(call must_fail,scan-capture-flop,$(SCAN_CAPTURE) --fault-kind flop --dir $(CHECK_DIR)/scan_capture_flop_fault,^scan_capture: FAIL [0-9]+ mismatch(es)? on 1 flop in [0-9]+ of [0-9]+ patterns; chain 0 1$(comma) chain 1 0;)
+	$(call must_fail,scan-capture-gate,$(SCAN_CAPTURE) --fault-kind gate --dir $(CHECK_DIR)/scan_capture_gate_fault,^scan_capture: FAIL [0-9]+ mismatch(es)? on [0-9]+ flops? .*; all behind gate u_core\.[^ ]*clockgate)
+	$(call must_fail,scan-capture-order,$(SCAN_CAPTURE) --fault-kind order --dir $(CHECK_DIR)/scan_capture_order_fault,^scan_capture: FAIL [0-9]+ mismatch(es)? on 2 flops in [0-9]+ of [0-9]+ patterns; chain 0 0$(comma) chain 1 2;)
+	$(call must_fail,scan-capture-clock,$(SCAN_CAPTURE) --fault-kind clock --dir $(CHECK_DIR)/scan_capture_clock_fault,^scan_capture: FAIL [0-9]+ mismatch(es)? on [0-9]+ flops? .*; clk_afe 0$(comma) clk_core 0$(comma) clk_ring [1-9][0-9]*$$)
 
 four-state-fails:
 	$(call must_fail,four-state,$(FOUR_STATE) --dir $(CHECK_DIR)/four_state_fault,^four_state: FAIL .* unknown)

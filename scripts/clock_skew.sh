@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Clock skew at the slow and typical corners
+# Clock skew at the slow, typical and fast corners, and the scan_en tree
 
 set -u -o pipefail
 
@@ -9,7 +9,8 @@ work=${SKEW_WORK:-build/checks/clock_skew}
 time_limit=${SKEW_TIME_LIMIT:-900}
 threads=${THREADS:-4}
 openroad=${OPENROAD:-openroad}
-corners="slow typ"
+corners="slow typ fast"
+scan_en_corners="slow fast"
 fault=0
 gate_fault=0
 
@@ -18,6 +19,7 @@ usage() {
     echo "  --fault       slows one leaf buffer of side A's core subtree by 0.3 ns, which must fail"
     echo "  --gate-fault  with --fault, slows side A's largest register-level gate in the core"
     echo "                subtree by 0.25 ns instead"
+    echo "The scan_en tree is reported at the slow and fast corners in scan capture."
 }
 
 while [ $# -gt 0 ]; do
@@ -53,7 +55,8 @@ misses=()
 for corner in $corners; do
     log=$work/$corner.log
     echo "clock_skew: extracting and timing the $corner corner"
-    rm -f "$work/register_gates_$corner.rpt"
+    rm -f "$work/register_gates_$corner.rpt" "$work/sinks_$corner.rpt" "$work/tynset_chip_$corner.spef" \
+        "$work/scan_en_$corner.rpt"
     SKEW_CORNER=$corner SKEW_DEF=$def_file SKEW_DIR=$work SKEW_FAULT=$fault THREADS=$threads \
         timeout "$time_limit" "$openroad" -exit -no_splash -threads "$threads" "$script" > "$log" 2>&1
     status=$?
@@ -71,16 +74,36 @@ for corner in $corners; do
         give_up "the $corner run missed $missed limits but stopped with status 0, see $log"
     fi
     [ -f "$work/register_gates_$corner.rpt" ] || give_up "the $corner run wrote no register-level gate report, see $log"
+    [ -f "$work/sinks_$corner.rpt" ] || give_up "the $corner run wrote no sink list, see $log"
     listed=$(grep -c "^clock_skew: $corner MISS " "$log")
     [ "$listed" -eq "$missed" ] || give_up "the $corner run counts $missed misses but lists $listed, see $log"
     while IFS= read -r line; do
         misses+=("${line#clock_skew: }")
     done < <(grep "^clock_skew: $corner MISS " "$log" | sed "s/ MISS / /")
+
+    # Report the scan_en tree
+    # It reads the parasitics that the corner's run wrote.
+    case " $scan_en_corners " in
+        *" $corner "*) ;;
+        *) continue ;;
+    esac
+    log=$work/scan_en_$corner.log
+    echo "clock_skew: timing the scan_en tree in capture at the $corner corner"
+    SKEW_SECTION=scan_en SKEW_CORNER=$corner SKEW_DEF=$def_file SKEW_DIR=$work THREADS=$threads \
+        timeout "$time_limit" "$openroad" -exit -no_splash -threads "$threads" "$script" > "$log" 2>&1
+    status=$?
+    grep "^clock_skew:" "$log" | grep -v "^clock_skew: FAIL "
+    [ $status -eq 124 ] && give_up "the $corner scan_en run took more than $time_limit s, see $log"
+    reason=$(grep -m1 "^clock_skew: FAIL " "$log" | sed "s/^clock_skew: FAIL //")
+    [ -n "$reason" ] && give_up "$corner scan_en: $reason"
+    grep -q "^clock_skew: $corner scan_en report in " "$log" && [ $status -eq 0 ] ||
+        give_up "the $corner scan_en run stopped with status $status before its report, see $log"
+    [ -s "$work/scan_en_$corner.rpt" ] || give_up "the $corner scan_en run wrote no report, see $log"
 done
 
 # Give the verdict
 if [ ${#misses[@]} -eq 0 ]; then
-    echo "clock_skew: PASS"
+    echo "clock_skew: PASS at the slow, typical and fast corners"
     exit 0
 fi
 for miss in "${misses[@]}"; do

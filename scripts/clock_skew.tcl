@@ -1,4 +1,4 @@
-# Clock skew and insertion delay
+# Clock skew, insertion delay and the scan_en tree
 
 source [file join [file dirname [info script]] .. flow common.tcl]
 
@@ -11,18 +11,19 @@ set corner [setting_from_env SKEW_CORNER slow]
 set def_file [setting_from_env SKEW_DEF $results_dir/final.def]
 set work_dir [setting_from_env SKEW_DIR build/checks/clock_skew]
 set fault [setting_from_env SKEW_FAULT 0]
+set section [setting_from_env SKEW_SECTION clocks]
 set_thread_count [setting_from_env THREADS 4]
 
 # Budget
-# Register skew holds within each subtree and across the clock, at both
-# corners, and includes the SRAM clock pins. The lockup latches count apart,
+# Register skew holds within each subtree and across the clock, at every
+# corner, and includes the SRAM clock pins. The lockup latches count apart,
 # on the falling edge that opens them.
 set clock_budget {
-    clk_core {skew 0.15 spread 0.05 insertion {slow 2.5 typ 1.6}}
-    clk_afe  {skew 0.15 spread 0.05 insertion {slow 2.0 typ 1.3}}
-    clk_ring {skew 0.15 spread 0.05 insertion {slow 2.0 typ 1.3}}
+    clk_core {skew 0.15 spread 0.05 insertion {slow 2.5 typ 1.6 fast 1.2}}
+    clk_afe  {skew 0.15 spread 0.05 insertion {slow 2.0 typ 1.3 fast 0.9}}
+    clk_ring {skew 0.15 spread 0.05 insertion {slow 2.0 typ 1.3 fast 0.9}}
 }
-set lockup_budget {slow 3.2 typ 2.1}
+set lockup_budget {slow 3.2 typ 2.1 fast 1.4}
 set sram_budget 0.10
 set register_gate_budget 0.10
 
@@ -45,26 +46,42 @@ set clock_gates {
 set ungated {clk_core core clk_afe afe clk_ring ring}
 
 # Choose the corner's views
+# The SRAMs have no fast view at -40 C, so their -55 C view stands in.
 set corner_libs {
     slow {}
     typ  {slow_1p08V_3p0V_125C typ_1p2V_3p3V_25C slow_1p08V_125C typ_1p20V_25C}
+    fast {slow_1p08V_3p0V_125C fast_1p32V_3p6V_m40C _bm_bist_slow_1p08V_125C _bm_bist_fast_1p32V_m55C
+          slow_1p08V_125C fast_1p32V_m40C}
 }
 # The kit gives one extraction rule set, so the slow corner takes its
-# capacitance 12% higher (maximum RC), as the layout's repair stage and views
-# do.
-set corner_scales {slow 1.12 typ 1.0}
+# capacitance 12% higher (maximum RC) and the fast corner 12% lower (minimum
+# RC), as the layout's repair stage and views do.
+set corner_scales {slow 1.12 typ 1.0 fast 0.88}
 if {![dict exists $corner_libs $corner]} {
     skew_fail "no corner $corner"
+}
+if {$section ni {clocks scan_en}} {
+    skew_fail "no section $section"
 }
 set libs [lmap lib $slow_libs {string map [dict get $corner_libs $corner] $lib}]
 set rules_file $platform_dir/rcx_patterns.rules
 set sdc_file [file join [file dirname [info script]] .. constraints tynset_func.sdc]
-foreach file [concat $tech_lef $cell_lefs $libs [list $rules_file $def_file $sdc_file]] {
+set spef_file $work_dir/tynset_chip_$corner.spef
+set inputs [list $def_file $sdc_file $rules_file]
+if {$section eq "scan_en"} {
+    set sdc_file [file join [file dirname [info script]] .. constraints tynset_capture.sdc]
+    set inputs [list $def_file $sdc_file $spef_file]
+}
+foreach file [concat $tech_lef $cell_lefs $libs $inputs] {
     if {![file exists $file]} {
         skew_fail "$file is missing"
     }
 }
-puts "clock_skew: $corner corner, layout $def_file, rules [file tail $rules_file], capacitance scaled by [dict get $corner_scales $corner]"
+if {$section eq "scan_en"} {
+    puts "clock_skew: $corner scan_en in capture, layout $def_file, parasitics $spef_file"
+} else {
+    puts "clock_skew: $corner corner, layout $def_file, rules [file tail $rules_file], capacitance scaled by [dict get $corner_scales $corner]"
+}
 
 # Read the kit and the layout
 read_lef $tech_lef
@@ -76,6 +93,218 @@ foreach lib $libs {
 }
 read_def $def_file
 set block [ord::get_db_block]
+
+# Report the scan_en tree in capture
+# It runs in a session of its own after the corner's clock run, whose
+# parasitics it reads, because the timer's pin arrivals would mix the
+# capture clocks with the functional ones in one session.
+if {$section eq "scan_en"} {
+
+    # Walk scan_en from its pad
+    # Every load must be a scan flop's or a register-level gate's SCE pin. The
+    # side clock gates take test_mode on theirs.
+    set pad [$block findInst u_pad_scan_en]
+    if {$pad eq "NULL" || [$pad findITerm p2c] eq "NULL"} {
+        skew_fail "pad u_pad_scan_en is missing"
+    }
+    set root [[$pad findITerm p2c] getNet]
+    if {$root eq "NULL"} {
+        skew_fail "u_pad_scan_en/p2c drives no net"
+    }
+    set queue [list [list $root 0 u_pad_scan_en]]
+    set visited {}
+    set tree_cells {}
+    set scan_sinks {}
+    set unknown {}
+    set antenna_diodes 0
+    set largest_fanout 0
+    set largest_net ""
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue entry]
+        lassign $entry net level driver
+        if {$net eq "NULL" || [dict exists $visited [$net getId]]} continue
+        dict set visited [$net getId] 1
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set name [$inst getName]
+            set master [[$inst getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            incr loads
+            if {[regexp {^sg13g2_(buf|dlygate|inv)} $master]} {
+                dict incr tree_cells $master
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal]} {
+                        lappend queue [list [$output getNet] [expr {$level + 1}] $name]
+                    }
+                }
+            } elseif {$pin eq "SCE" && [dict exists $clock_gates $name]} {
+                lappend scan_sinks [list $name side_gate $level $driver]
+            } elseif {$pin eq "SCE" && [string match sg13g2_slgcp_* $master]} {
+                lappend scan_sinks [list $name register_gate $level $driver]
+            } elseif {$pin eq "SCE" && [$inst findITerm CLK] ne "NULL"} {
+                lappend scan_sinks [list $name scan_flop $level $driver]
+            } elseif {[string match sg13g2_antennanp* $master]} {
+                incr antenna_diodes
+                incr loads -1
+            } else {
+                lappend unknown "$name/$pin ($master)"
+            }
+        }
+        if {$loads > $largest_fanout} {
+            set largest_fanout $loads
+            set largest_net [$net getName]
+        }
+    }
+    if {[llength $unknown] > 0} {
+        skew_fail "[llength $unknown] scan_en loads of no known kind, first [lrange $unknown 0 4]"
+    }
+
+    # Check that every scan enable is reached
+    set reached {}
+    set kinds {scan_flop 0 register_gate 0 side_gate 0}
+    foreach sink $scan_sinks {
+        dict set reached [lindex $sink 0] 1
+        dict incr kinds [lindex $sink 1]
+    }
+    set unreached {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst findITerm SCE] ne "NULL" && ![dict exists $clock_gates $name] && ![dict exists $reached $name]} {
+            lappend unreached $name/SCE
+        }
+    }
+    if {[llength $unreached] > 0} {
+        skew_fail "[llength $unreached] scan enable pins are not reached from u_pad_scan_en, first [lrange $unreached 0 4]"
+    }
+    if {[dict get $kinds scan_flop] == 0} {
+        skew_fail "scan_en reaches no scan flop"
+    }
+    set levels [lmap sink $scan_sinks {lindex $sink 2}]
+    set cell_text [join [lmap {master count} [lsort -stride 2 $tree_cells] {format "%s %d" $master $count}] ", "]
+    if {$cell_text eq ""} {
+        set cell_text "no buffers"
+    }
+    puts [format "clock_skew: %s scan_en tree %d cells (%s), %d to %d levels, largest fanout %d on %s" \
+        $corner [tcl::mathop::+ 0 {*}[dict values $tree_cells]] $cell_text \
+        [tcl::mathfunc::min {*}$levels] [tcl::mathfunc::max {*}$levels] $largest_fanout $largest_net]
+    puts [format "clock_skew: %s scan_en %d sinks, %d scan flops, %d register-level gates, %d side clock gates" \
+        $corner [llength $scan_sinks] [dict get $kinds scan_flop] [dict get $kinds register_gate] [dict get $kinds side_gate]]
+    if {$antenna_diodes > 0} {
+        puts "clock_skew: $corner scan_en $antenna_diodes antenna diodes on the tree, which load it and enable nothing"
+    }
+
+    # Read the parasitics and the capture constraints
+    read_spef $spef_file
+    set ::clock_tree_built 1
+    utl::teeStringBegin
+    read_sdc $sdc_file
+    set text [utl::teeStringEnd]
+    if {[regexp -line {^.*not found.*$} $text line]} {
+        skew_fail "$sdc_file names an object the layout lacks: $line"
+    }
+    set_propagated_clock [all_clocks]
+
+    # Find the worst paths from scan_en
+    set report_file $work_dir/scan_en_$corner.rpt
+    set worst {}
+    foreach {delay check} {min hold max setup} {
+        set slack ""
+        foreach path [find_timing_paths -from [get_ports scan_en] -path_delay $delay -group_path_count 1] {
+            set value [get_property $path slack]
+            if {$slack eq "" || $value < $slack} {
+                set slack $value
+                set endpoint [get_full_name [get_property $path endpoint]]
+            }
+        }
+        if {$slack eq ""} {
+            skew_fail "no $check path from scan_en is timed in capture"
+        }
+        set failing [llength [find_timing_paths -from [get_ports scan_en] -path_delay $delay -slack_max 0 \
+            -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]]
+        dict set worst $check [list $slack $endpoint $failing]
+    }
+    report_checks -from [get_ports scan_en] -path_delay min_max -format full_clock_expanded -digits 3
+
+    # Take the input delay off
+    # The arrivals then count from the tester's edge, as the clock arrivals
+    # do, and include the board's driver like them.
+    set_input_delay -clock clk_core 0.0 [get_ports scan_en]
+    proc pin_arrival {name delay {edges {rise fall}}} {
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1} {
+            skew_fail "the timer finds [llength $pin] pins named $name"
+        }
+        set values {}
+        foreach edge $edges {
+            set value [get_property $pin arrival_${delay}_$edge]
+            if {$value ne "" && abs($value) < 1e6} {
+                lappend values $value
+            }
+        }
+        if {[llength $values] == 0} {
+            skew_fail "$name has no $delay arrival"
+        }
+        tcl::mathfunc::$delay {*}$values
+    }
+
+    # Measure each sink against its own clock pin
+    # The earliest arrival is set against the clock's late one, as for hold,
+    # and the latest against the clock's early one, as for setup. The clocks
+    # rise at 0 in capture.
+    set measured {}
+    foreach sink $scan_sinks {
+        lassign $sink name kind level driver
+        set early [pin_arrival $name/SCE min]
+        set late [pin_arrival $name/SCE max]
+        lappend measured [list [get_full_name [get_pins $name/SCE]] $kind $level $early $late \
+            [pin_arrival $name/CLK min rise] [pin_arrival $name/CLK max rise] $driver]
+    }
+    set earliest [lindex [lsort -real -index 3 $measured] 0]
+    set latest [lindex [lsort -real -index 4 $measured] end]
+
+    # Write the report, earliest sink first
+    set report [open $report_file w]
+    puts $report "# scan_en tree at the $corner corner in capture, written by scripts/clock_skew.tcl from $def_file"
+    puts $report "# arrivals from the tester's edge at the pins without the input delay, clocks at each sink's own CLK"
+    puts $report [format "# %d tree cells from u_pad_scan_en/p2c, %d to %d levels, largest fanout %d on %s" \
+        [tcl::mathop::+ 0 {*}[dict values $tree_cells]] [tcl::mathfunc::min {*}$levels] [tcl::mathfunc::max {*}$levels] \
+        $largest_fanout $largest_net]
+    foreach {master count} [lsort -stride 2 $tree_cells] {
+        puts $report [format "#   %-24s %5d" $master $count]
+    }
+    puts $report [format "# sinks: %d scan flops, %d register-level gates, %d side clock gates" \
+        [dict get $kinds scan_flop] [dict get $kinds register_gate] [dict get $kinds side_gate]]
+    foreach check {hold setup} {
+        lassign [dict get $worst $check] slack endpoint failing
+        puts $report [format "# worst %s slack from scan_en %.3f ns at %s, %d endpoints below zero" $check $slack $endpoint $failing]
+    }
+    puts $report [format "%-64s %-13s %5s %9s %13s %15s %9s %14s %15s  %s" pin kind level early_ns clock_late_ns \
+        early_offset_ns late_ns clock_early_ns late_offset_ns driver]
+    foreach entry [lsort -real -index 3 $measured] {
+        lassign $entry pin kind level early late clock_early clock_late driver
+        puts $report [format "%-64s %-13s %5d %9.3f %13.3f %15.3f %9.3f %14.3f %15.3f  %s" $pin $kind $level \
+            $early $clock_late [expr {$early - $clock_late}] $late $clock_early [expr {$late - $clock_early}] $driver]
+    }
+    close $report
+
+    # Summarize
+    puts [format "clock_skew: %s scan_en insertion %.3f to %.3f ns from the port" $corner [lindex $earliest 3] [lindex $latest 4]]
+    lassign $earliest pin kind level early late clock_early clock_late
+    puts [format "clock_skew: %s scan_en earliest %s %.3f ns, its clock %.3f ns (late), %+.3f ns against it" \
+        $corner $pin $early $clock_late [expr {$early - $clock_late}]]
+    lassign $latest pin kind level early late clock_early clock_late
+    puts [format "clock_skew: %s scan_en latest %s %.3f ns, its clock %.3f ns (early), %+.3f ns against it" \
+        $corner $pin $late $clock_early [expr {$late - $clock_early}]]
+    foreach check {hold setup} {
+        lassign [dict get $worst $check] slack endpoint failing
+        puts [format "clock_skew: %s scan_en %s slack in capture %.3f ns at %s, %d endpoints below zero" \
+            $corner $check $slack $endpoint $failing]
+    }
+    puts "clock_skew: $corner scan_en report in $report_file"
+    exit 0
+}
 
 # Walk each clock from its pad
 # A side clock gate starts the subtree that it names, and an inverter turns
@@ -191,8 +420,8 @@ puts "clock_skew: [dict size $register_gates] register-level gates before [tcl::
 file mkdir $work_dir
 extract_parasitics -ext_model_file $rules_file
 write_spef $work_dir/tynset_chip_${corner}_nominal.spef
-scale_spef $work_dir/tynset_chip_${corner}_nominal.spef [dict get $corner_scales $corner] $work_dir/tynset_chip_$corner.spef
-read_spef $work_dir/tynset_chip_$corner.spef
+scale_spef $work_dir/tynset_chip_${corner}_nominal.spef [dict get $corner_scales $corner] $spef_file
+read_spef $spef_file
 
 # Read the functional constraints
 set ::clock_tree_built 1
