@@ -228,6 +228,72 @@ foreach inst [macro_instances] {
     }
 }
 
+# Delay scan_en behind its pad
+# The tester may move scan_en right at a clock edge, while the clock trees
+# reach the flops 1 to 2.3 ns after the pads, so the pins near the root of
+# scan_en's buffer tree miss hold in capture by up to 0.8 ns. Delay cells
+# between the pad and the tree delay every pin alike, where the 28 ns that
+# the tester's input delay leaves in the 40 ns test cycle has room for them.
+set scan_en_hold_margin 0.3
+set scan_en_delay_cell sg13g2_dlygate4sd3_1
+set scan_en_delay_limit 8
+proc scan_en_hold {} {
+    set worst 1e9
+    foreach corner {slow fast} {
+        foreach path [find_timing_paths -from [get_ports scan_en] -scenes capture_$corner -path_delay min] {
+            set worst [expr {min($worst, [get_property $path slack])}]
+        }
+    }
+    return $worst
+}
+set scan_en_delays 0
+
+# Place the delay cells at the first buffers of the tree
+set root_loads [lmap pin [get_pins -of_objects [get_nets -of_objects [get_pins u_pad_scan_en/p2c]] -filter "direction == input"] {
+    [[$block findITerm [get_full_name $pin]] getInst] getLocation
+}]
+set scan_en_x [expr {round([tcl::mathop::+ {*}[lmap location $root_loads {lindex $location 0}]] / [llength $root_loads])}]
+set scan_en_y [expr {round([tcl::mathop::+ {*}[lmap location $root_loads {lindex $location 1}]] / [llength $root_loads])}]
+while {[scan_en_hold] < $scan_en_hold_margin} {
+    if {$scan_en_delays == $scan_en_delay_limit} {
+        stage_fail [format "scan_en hold is %.3f ns in capture after %d delay cells" [scan_en_hold] $scan_en_delays]
+    }
+    stage_message [format "scan_en hold %.3f ns in capture, delay cell %d added" [scan_en_hold] [expr {$scan_en_delays + 1}]]
+    incr scan_en_delays
+    set root_net [get_nets -of_objects [get_pins u_pad_scan_en/p2c]]
+    set delay_cell [insert_buffer -buffer_cell $scan_en_delay_cell -net $root_net \
+        -buffer_name scan_en_delay -net_name scan_en_delay_net]
+    set_dont_touch $delay_cell
+    set delay_cell [$block findInst [get_full_name $delay_cell]]
+    $delay_cell setLocation $scan_en_x $scan_en_y
+    $delay_cell setPlacementStatus PLACED
+    estimate_parasitics -placement
+}
+stage_message [format "scan_en hold %.3f ns in capture behind %d delay cells" [scan_en_hold] $scan_en_delays]
+detailed_placement
+
+# Keep the scan_en tree as placement built it
+# Once capture times scan_en, the load repair rebuilds its tree for slew
+# that the Liberty limits already allow: on a trial layout it added 314
+# buffers, whose room the lane channels' clock wires and decap then missed.
+set scan_en_nets [list [[$block findITerm u_pad_scan_en/p2c] getNet]]
+set scan_en_tree 0
+for {set index 0} {$index < [llength $scan_en_nets]} {incr index} {
+    set net [lindex $scan_en_nets $index]
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} continue
+        incr scan_en_tree
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend scan_en_nets [$output getNet]
+            }
+        }
+    }
+}
+stage_message "scan_en tree: [llength $scan_en_nets] nets and $scan_en_tree cells held as they are"
+
 # Repair the loads of the tree
 repair_design
 settle_sram_cells "load repair"

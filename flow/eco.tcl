@@ -22,6 +22,7 @@ set report_dir $results_dir/reports
 set eco_modes [list \
     func $sdc_func \
     shift [file join [file dirname $sdc_func] tynset_shift.sdc] \
+    capture [file join [file dirname $sdc_func] tynset_capture.sdc] \
     mbist [file join [file dirname $sdc_func] tynset_mbist.sdc]]
 
 # Read the extracted parasitics of each corner
@@ -77,19 +78,21 @@ foreach net [$block getNets] {
 }
 
 # Balance the AFE subtrees
-# Both AFE clock gates and the ungated AFE branches hang on one net of the
-# tree. The tree builder balances gated against free branches only coarsely,
-# and the gates add their own delay, so the ungated registers come early.
-# The subtree means must lie within 0.05 ns of each other (specification,
-# Clock tree budget). A buffer inserted in front of a branch adds 0.11 ns
-# or more at the slow corner, two to three times the gap, so instead the
-# first buffer of each ungated branch, which drives the branch's long wire,
-# takes the size that brings its registers' mean nearest the mean of the
+# The ungated AFE branches hang beside the AFE clock gates on the nets that
+# lead from the pad to the gates. The tree builder balances gated against
+# free branches only coarsely, and the gates add their own delay, so the
+# ungated registers come early. The subtree means must lie within 0.05 ns of
+# each other (specification, Clock tree budget). A buffer inserted in front
+# of a branch adds 0.11 ns or more at the slow corner, two to three times
+# the gap, and a smaller first buffer of a branch, whose long wire the
+# router then lays anew, came 0.13 ns later where the estimate gave 0.075.
+# Instead each leaf buffer of the ungated registers takes the size, no wider
+# than its own, that brings its registers' mean nearest the mean of the
 # gated subtrees, without adding a slew miss. Timing is the slow corner in
 # func, on the extracted parasitics of the routed nets, so the figures are
 # estimates that the clock skew check settles.
 set afe_gates {u_core.u_gate_afe_a.u_cell u_core.u_gate_afe_b.u_cell}
-set afe_balance_cells {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+set afe_balance_cells {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
 set afe_balance_threshold 0.02
 
 proc clock_sinks {net} {
@@ -135,80 +138,109 @@ proc mean_latency {pins} {
     expr {$total / [llength $pins]}
 }
 
-set split_net ""
+proc reaches_gate {net} {
+    set queue [list $net]
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[$inst findITerm GCLK] ne "NULL"} {
+                return 1
+            }
+            if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+                lappend queue [[output_iterm $inst] getNet]
+            }
+        }
+    }
+    return 0
+}
+
+# Find the ungated branches beside the gates' paths from the clock pad
 set afe_subtrees {}
-set afe_split 1
+set gate_path_nets {}
 foreach name $afe_gates {
     set gate [$block findInst $name]
     if {$gate eq "NULL"} {
         stage_fail "clock gate $name is missing"
     }
-    set net [[$gate findITerm CLK] getNet]
-    if {$split_net ne "" && $net ne $split_net} {
-        set afe_split 0
-    }
-    set split_net $net
     dict set afe_subtrees $name [clock_sinks [[$gate findITerm GCLK] getNet]]
+    set net [[$gate findITerm CLK] getNet]
+    while {$net ne "NULL" && $net ni $gate_path_nets} {
+        lappend gate_path_nets $net
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|dlygate)} [[[$driver getInst] getMaster] getName]]} break
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
 }
-# The balance needs both AFE gates beside the ungated branches on one net.
-if {$afe_split} {
-    set branch_pins {}
-    foreach iterm [$split_net getITerms] {
+set branch_pins {}
+foreach net $gate_path_nets {
+    foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         if {[$inst getName] in $afe_gates} continue
         if {![regexp {^sg13g2_buf} [[$inst getMaster] getName]]} {
-            stage_fail "[$inst getName] on the AFE gates' clock net is no buffer"
+            stage_fail "[$inst getName] on the AFE gates' clock path is no buffer"
         }
+        if {[reaches_gate [[output_iterm $inst] getNet]]} continue
         lappend branch_pins [$inst getName]/[[$iterm getMTerm] getName]
     }
-    if {[llength $branch_pins] == 0} {
-        stage_fail "no ungated AFE branch hangs beside the AFE clock gates"
-    }
-    set ungated_sinks {}
-    foreach pin $branch_pins {
-        lappend ungated_sinks {*}[clock_sinks [[output_iterm [$block findInst [lindex [split $pin /] 0]]] getNet]]
-    }
+}
+if {[llength $branch_pins] == 0} {
+    stage_fail "no ungated AFE branch hangs beside the AFE clock gates' paths"
+}
+set ungated_sinks {}
+foreach pin $branch_pins {
+    lappend ungated_sinks {*}[clock_sinks [[output_iterm [$block findInst [lindex [split $pin /] 0]]] getNet]]
+}
 
-    set_mode func
-    set gated_means [lmap name $afe_gates {mean_latency [dict get $afe_subtrees $name]}]
-    set target [expr {([tcl::mathop::+ {*}$gated_means]) / [llength $gated_means]}]
-    set ungated_mean [mean_latency $ungated_sinks]
-    stage_message [format "AFE subtrees before balance: gated %s ns, ungated %.3f ns (%d registers on %d branches)" \
-        [join [lmap value $gated_means {format %.3f $value}] " and "] $ungated_mean [llength $ungated_sinks] [llength $branch_pins]]
-    if {$target - $ungated_mean > $afe_balance_threshold} {
-        set slew_misses [sta::max_slew_violation_count]
-        foreach pin $branch_pins {
-            set inst [$block findInst [lindex [split $pin /] 0]]
-            set cell [get_cells [$inst getName]]
-            set sinks [clock_sinks [[output_iterm $inst] getNet]]
-            set original [[$inst getMaster] getName]
-            set best $original
-            set best_error [expr {abs([mean_latency $sinks] - $target)}]
-            set tried {}
-            foreach master $afe_balance_cells {
-                if {$master eq $original} continue
-                replace_cell $cell $master
-                set mean [mean_latency $sinks]
-                lappend tried [format "%s %.3f" $master $mean]
-                if {[sta::max_slew_violation_count] > $slew_misses} continue
-                if {abs($mean - $target) < $best_error} {
-                    set best $master
-                    set best_error [expr {abs($mean - $target)}]
-                }
-            }
-            replace_cell $cell $best
-            set_dont_touch $cell
-            stage_message [format "AFE balance: branch %s (%d registers) %s as %s, tried %s" [$inst getName] \
-                [llength $sinks] [expr {$best eq $original ? "kept" : "resized from $original"}] $best [join $tried ", "]]
+set_mode func
+set gated_means [lmap name $afe_gates {mean_latency [dict get $afe_subtrees $name]}]
+set target [expr {([tcl::mathop::+ {*}$gated_means]) / [llength $gated_means]}]
+set ungated_mean [mean_latency $ungated_sinks]
+stage_message [format "AFE subtrees before balance: gated %s ns, ungated %.3f ns (%d registers on %d branches)" \
+    [join [lmap value $gated_means {format %.3f $value}] " and "] $ungated_mean [llength $ungated_sinks] [llength $branch_pins]]
+if {$target - $ungated_mean > $afe_balance_threshold} {
+    set slew_misses [sta::max_slew_violation_count]
+    set leaves {}
+    foreach pin $ungated_sinks {
+        set driver [net_driver [[$block findITerm $pin] getNet]]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        if {[regexp {^sg13g2_buf} [[$inst getMaster] getName]] && $inst ni $leaves} {
+            lappend leaves $inst
         }
-        set ungated_mean [mean_latency $ungated_sinks]
-        stage_message [format "AFE balance: ungated %.3f ns against %.3f ns" $ungated_mean $target]
-    } else {
-        stage_message "AFE balance: not needed"
     }
+    foreach inst $leaves {
+        set cell [get_cells [$inst getName]]
+        set sinks [clock_sinks [[output_iterm $inst] getNet]]
+        set original [[$inst getMaster] getName]
+        set width [[$inst getMaster] getWidth]
+        set best $original
+        set best_error [expr {abs([mean_latency $sinks] - $target)}]
+        set tried {}
+        foreach master $afe_balance_cells {
+            if {$master eq $original || [[[ord::get_db] findMaster $master] getWidth] > $width} continue
+            replace_cell $cell $master
+            set mean [mean_latency $sinks]
+            lappend tried [format "%s %.3f" $master $mean]
+            if {[sta::max_slew_violation_count] > $slew_misses} continue
+            if {abs($mean - $target) < $best_error} {
+                set best $master
+                set best_error [expr {abs($mean - $target)}]
+            }
+        }
+        replace_cell $cell $best
+        if {$best ne $original} {
+            set_dont_touch $cell
+            stage_message [format "AFE balance: leaf %s (%d registers) resized from %s as %s, tried %s" [$inst getName] \
+                [llength $sinks] $original $best [join $tried ", "]]
+        }
+    }
+    set ungated_mean [mean_latency $ungated_sinks]
+    stage_message [format "AFE balance: ungated %.3f ns against %.3f ns" $ungated_mean $target]
 } else {
-    stage_message "AFE balance: the AFE clock gates hang on different nets, so the tree's own balance stands"
+    stage_message "AFE balance: not needed"
 }
 
 # Flops and buffers behind a clock net
@@ -274,8 +306,14 @@ foreach name $status_gates {
     lassign [$gate getLocation] x y
     regsub -all {[^A-Za-z0-9_]+} $name _ base
     set buffer [odb::dbInst_create $block $buffer_master ungated_$base]
+    # The test enable's net belongs to the scan_en tree, which is held.
     foreach iterm [$gate getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set held [$net isDoNotTouch]
+        $net setDoNotTouch 0
         $iterm disconnect
+        $net setDoNotTouch $held
     }
     odb::dbInst_destroy $gate
     [$buffer findITerm A] connect $clock_net
@@ -729,10 +767,14 @@ stage_message "clock balance: [llength $balance_resized] buffers resized, $balan
 
 # Repair
 # Hold keeps 0.12 ns in hand over the constraints' uncertainty, so that
-# every mode keeps 0.10 ns at sign-off. The resizer's own hold repair strung
-# about 600 buffers on 26 endpoints here, since it read each new buffer's
-# delay short on the extracted nets. Each endpoint below the margin gets one
-# delay cell in front of its pin instead, where setup has room for it.
+# every mode keeps 0.10 ns at sign-off. The slow corner counts too, since in
+# capture the clock trees' different insertion delays grow with the delays.
+# With 0.15 ns in hand 499 delay cells went in, where 0.12 needs about 70,
+# and the setup slack fell by 0.46 ns.
+# The resizer's own hold repair strung about 600 buffers on 26 endpoints
+# here, since it read each new buffer's delay short on the extracted nets.
+# Each endpoint below the margin gets one delay cell in front of its pin
+# instead, where setup has room for it.
 set eco_hold_margin 0.12
 set eco_setup_margin 1.0
 set eco_setup_room 1.5
@@ -744,12 +786,14 @@ repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
 proc hold_endpoints {margin} {
     set found {}
     foreach {mode sdc} $::eco_modes {
-        foreach path [find_timing_paths -scenes ${mode}_fast -path_delay min -group_path_count 10000 \
-                          -endpoint_path_count 1 -slack_max $margin] {
-            set pin [get_full_name [get_property $path endpoint]]
-            set slack [get_property $path slack]
-            if {![dict exists $found $pin] || $slack < [dict get $found $pin]} {
-                dict set found $pin $slack
+        foreach corner {slow fast} {
+            foreach path [find_timing_paths -scenes ${mode}_$corner -path_delay min -group_path_count 10000 \
+                              -endpoint_path_count 1 -slack_max $margin] {
+                set pin [get_full_name [get_property $path endpoint]]
+                set slack [get_property $path slack]
+                if {![dict exists $found $pin] || $slack < [dict get $found $pin]} {
+                    dict set found $pin $slack
+                }
             }
         }
     }

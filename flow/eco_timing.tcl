@@ -15,6 +15,7 @@ set corner_scales {slow 1.12 fast 0.88}
 set eco_modes [list \
     func $sdc_func \
     shift [file join [file dirname $sdc_func] tynset_shift.sdc] \
+    capture [file join [file dirname $sdc_func] tynset_capture.sdc] \
     mbist [file join [file dirname $sdc_func] tynset_mbist.sdc]]
 
 read_kit {slow fast}

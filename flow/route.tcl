@@ -51,9 +51,13 @@ estimate_parasitics -global_routing
 report_scenes "global route"
 
 # Repair on the global routes
+# Setup keeps 1.0 ns in hand, as on the routed database, because the repair
+# stops at the first slack above zero, and the specification asks for 0.90 ns
+# in func.
+set route_setup_margin 1.0
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 settle_sram_cells "global route repair"
 global_route -end_incremental

@@ -51,7 +51,8 @@ set fast_libs [lmap lib $slow_libs {
 # is long and the estimate before routing falls short there.
 set derate_early 0.95
 set derate_late 1.05
-set mode_files [list func $sdc_func shift [file join [file dirname $sdc_func] tynset_shift.sdc]]
+set mode_files [list func $sdc_func shift [file join [file dirname $sdc_func] tynset_shift.sdc] \
+    capture [file join [file dirname $sdc_func] tynset_capture.sdc]]
 set sram_hold_uncertainty 0.15
 
 # The router's extraction counts each pad's pin metal as about 1.5 pF of
@@ -225,3 +226,7 @@ set decap_cells {sg13g2_decap_8 35.47e-15 sg13g2_decap_4 17.92e-15}
 set decap_need {lanes_a 0.732 lanes_b 0.751 middle_band 1.972 serial_ports 0.007 test_corner 0.002 core 1.465}
 set decap_room_sites 8
 set decap_room_spacing 30.0
+# Cells move at most this far, in um, to close gaps too small for decap.
+# Trials with 2 and 6 um gave the same decap but less setup after the
+# routed-database repair (specification, Decoupling).
+set decap_compact_limit [setting_from_env DECAP_COMPACT_LIMIT 4.0]

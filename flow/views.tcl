@@ -8,6 +8,7 @@ set report_dir $results_dir/reports
 set mode_files [list \
     func $sdc_func \
     shift [file join [file dirname $sdc_func] tynset_shift.sdc] \
+    capture [file join [file dirname $sdc_func] tynset_capture.sdc] \
     mbist [file join [file dirname $sdc_func] tynset_mbist.sdc]]
 file mkdir $view_dir $report_dir
 set_thread_count [setting_from_env VIEW_THREADS 4]
