@@ -123,12 +123,12 @@ from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 
 # Standard-cell power at the virus draw within the decoupling plan's 60 mV of
-# droop in a cycle: 0.060 V x (2.848 nF of decap + 0.360 nF of held logic) x
-# 1.2 V / 7.272 ns = 31.76 mW, plus the same run's SRAM (34.25 mW) and pad
+# droop in a cycle: 0.060 V x (2.854 nF of decap + 0.363 nF of held logic) x
+# 1.2 V / 7.272 ns = 31.85 mW, plus the same run's SRAM (34.25 mW) and pad
 # (0.89 mW) power (specification, Decoupling)
 [[goal]]
 figure = "power_mw"
-max = 66.90
+max = 66.99
 
 [[goal]]
 figure = "standard_cell_power_mw"
