@@ -10,8 +10,9 @@ from the review of the revised plan, rows M1 and M2 from the reference
 model's runs, rows H1 to H9 from the review of the routed layout and its
 tests before hand-off, rows H10 and H11 from the review of the supply
 before release 1.2, rows H12 to H14 from the work on droop, spare cells
-and the clock tree for release 1.3, and rows G1 to G6 from the review of the
-register-level clock gating plan for release 1.4. Severity is high where the chip would
+and the clock tree for release 1.3, rows G1 to G6 from the review of the
+register-level clock gating plan for release 1.4, and rows C1 to C4 from the
+review of the scan capture plan for release 1.5. Severity is high where the chip would
 fail in normal use, medium where a mode, a corner case or the layout would
 fail, and low where only a sign-off check would.
 
@@ -400,11 +401,15 @@ fail, and low where only a sign-off check would.
        constant. A gate whose test enable fell after its capture edge would
        let one pulse through.
      - low
-     - None in this release. The scan flops' own scan enables are untimed
-       in the same way, and the 40 ns shift period leaves far more than a
-       gate's lead of a few tenths of a nanosecond. The specification says
-       so.
-     - not covered; listed in the README
+     - Release 1.5 adds the ``capture`` mode, in which ``scan_en`` is an
+       input with 0 to 12 ns of delay, so its rise and fall are timed into
+       every gate's test enable and every scan flop's ``SCE`` pin at every
+       corner. On the layout of release 1.4 the scan flops nearest the
+       ``scan_en`` pad missed hold by up to 0.80 ns, and the clock tree
+       stage now puts delay cells behind the pad (specification, *Capture
+       cycle*).
+     - the sign-off's slack check in ``capture`` (release 1.5 run),
+       ``make clock-skew`` (the ``scan_en`` tree)
    * - G6
      - A spare flop hangs on the clock above the register-level gates, so a
        metal-only fix that adds a bit to a gated bank has no gate to use and
@@ -413,3 +418,56 @@ fail, and low where only a sign-off check would.
      - The specification says so under *Register-level clock gates*. A
        cluster holds one multiplexer.
      - ``make spare-map`` (no spare flop hangs behind a register-level gate)
+   * - C1
+     - The capture constraints held the three clock pins at exactly the
+       same instant. The path from ``u_ring.u_regs.settings[28]``
+       (``clk_ring``) to ``u_settings_a.settings[28]`` (``clk_core``) held
+       +0.13 ns at the fast corner on the layout of release 1.4. A tester
+       whose ``clk_core`` edge came 0.15 ns after its ``clk_ring`` edge
+       would let the settings flop capture the ring flop's new bit, and a
+       good die would fail. Re-timed with extra hold uncertainty between
+       the clocks, 165 endpoints failed at 0.2 ns of pin skew and 336 at
+       0.3 ns. The inputs' minimum delay of 0 had the same gap.
+     - medium
+     - The specification allows the tester 0.2 ns between clock pins and
+       between a clock and an input. ``capture`` gives every path between
+       two clocks 0.25 ns of hold uncertainty, and both test modes give the
+       inputs and outputs a minimum delay of -0.2 ns, so the layout's hold
+       repair covers them.
+     - the sign-off's slack check in ``capture`` and ``shift`` (release
+       1.5 run)
+   * - C2
+     - The planned capture simulation has no delays and two states. On the
+       release 1.4 netlist, which has no delay cells on ``scan_en`` and
+       misses capture hold by 0.80 ns, it passed 34 patterns with no
+       mismatch, so it cannot stand for the timing of the cycle, and the
+       SRAM outputs hold random contents rather than unknowns.
+     - medium
+     - The specification now says that the simulation checks the wiring and
+       the capture rule, and that the timing of the cycle is checked by the
+       ``capture`` mode of the sign-off alone. No timed simulation was run.
+     - ``make scan-capture`` and its planted faults, the sign-off's slack
+       check in ``capture``
+   * - C3
+     - The functional inputs of the SRAM wrappers' BIST multiplexers (for
+       example ``u_side_a.u_coef0._178_/A2``, the sign bit of a coefficient
+       write) drive only SRAM pins. One capture pulse never observes them,
+       and the memory BIST selects the other input, so a stuck-at fault
+       there passes both tests and every coefficient would be written with
+       a wrong sign bit. About 280 such pins stand on the chip.
+     - low
+     - Not fixed in this release. A capture of several pulses with a model
+       of the SRAMs would reach them, and ``capture`` already times
+       consecutive capture cycles, but no pattern set exists yet. The
+       specification states the gap.
+     - not covered; listed in the README
+   * - C4
+     - The capture table gave no time for strobing the outputs. A
+       functional output such as ``frm_rx_data`` changes a few nanoseconds
+       after the capture edge, so a tester program that strobed at the end
+       of the capture cycle would read the captured state and fail good
+       dies.
+     - low
+     - The table gives the output strobe, in the last 12 ns before an
+       edge, as the output budget of 12 ns allows.
+     - specification, *Capture cycle*

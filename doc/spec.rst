@@ -151,15 +151,19 @@ the slack of the schedule.
    * - ``shift``
      - all three clock pins driven in phase by the tester at 40 ns (25 MHz)
      - every port, scan or functional, 12 ns each way
+   * - ``capture``
+     - as in ``shift``, with one pulse of all three clocks together after
+       each load (`Scan and test`_)
+     - as in ``shift``, ``scan_en`` included
    * - ``mbist``
      - as in ``func``, memory BIST at speed on ``clk_core``
      - as in ``func``
 
 Setup uncertainty is 3% of each period (0.219 ns on ``clk_core``, 1.812 ns on
-``clk_afe``, 3.0 ns on ``clk_ring`` and 1.2 ns in ``shift``), and hold
+``clk_afe``, 3.0 ns on ``clk_ring`` and 1.2 ns in ``shift`` and ``capture``), and hold
 uncertainty is 50 ps in every mode. Setup is checked at the slow corner
 (``slow_1p08V_125C``), and hold at the slow and fast (``fast_1p32V_m40C``)
-corners. The functional budgets do not apply in ``shift``, because the ring's
+corners. The functional budgets do not apply in the test modes, because the ring's
 40 ns output budget on a 40 ns clock would leave about -6 ns on ``ring_dout``
 and the alarms. Every input is driven by ``sg13g2_buf_4`` and every output
 drives 5 pF.
@@ -172,12 +176,13 @@ at the centre of the middle band, and beside it each side's ``clk_core`` and
 ``clk_afe`` subtree starts at its clock gate (see `Idle power and clock
 gating`_). The rest of ``clk_core`` and ``clk_afe`` is ungated, and
 ``clk_ring`` has no gate. The budget holds on the routed layout at the slow
-corner with maximum RC and at the typical corner with nominal RC, extracted
-as the sign-off extracts. A sink's insertion delay is the late arrival of its
+corner with maximum RC, at the typical corner with nominal RC and at the fast
+corner with minimum RC, extracted as the sign-off extracts. A sink's insertion delay is the late arrival of its
 active edge from the clock pin, with the derates of the constraints.
 Registers are timed on the rising edge and include the SRAM clock pins, and
 the lockup latches are counted apart on the falling edge that opens them.
-``scripts/clock_skew.sh`` measures both corners and holds them to this table.
+``scripts/clock_skew.sh`` measures the three corners and holds them to this
+table.
 
 .. list-table:: Clock tree budget
    :header-rows: 1
@@ -194,20 +199,26 @@ the lockup latches are counted apart on the falling edge that opens them.
      - 0.05 ns
      - 0.05 ns
      - one tree
-   * - insertion delay of the latest register, slow and typical corner
-     - 2.5 and 1.6 ns
-     - 2.0 and 1.3 ns
-     - 2.0 and 1.3 ns
-   * - lockup latch falling-edge latency, slow and typical corner
-     - 3.2 and 2.1 ns
-     - 3.2 and 2.1 ns
+   * - insertion delay of the latest register, slow, typical and fast
+       corner
+     - 2.5, 1.6 and 1.2 ns
+     - 2.0, 1.3 and 0.9 ns
+     - 2.0, 1.3 and 0.9 ns
+   * - lockup latch falling-edge latency, slow, typical and fast corner
+     - 3.2, 2.1 and 1.4 ns
+     - 3.2, 2.1 and 1.4 ns
      - no latch
    * - SRAM clock pin against the mean of its port's DOUT capture registers
      - 0.10 ns
      -
      -
 
-The register skew is the 0.15 ns that the tree is built to. Within that, the
+The register skew is the 0.15 ns that the tree is built to. The skew and
+spread limits hold at every corner. The fast corner's limits on the latest
+register and latch are the figures of the fourteenth whole run's layout,
+0.982, 0.762, 0.707 and 1.154 ns, grown by 15% and rounded up, as the others
+were set. The fast corner matters for hold, where the tree's skew counts in
+full against the 0.05 ns of hold uncertainty. Within that, the
 tree's own skew is counted by every timing run after the tree, which
 propagates the clocks, and the budget keeps the routed tree from drifting
 past what it was built for. The subtree means must lie within the 0.05 ns
@@ -240,34 +251,42 @@ its registers must stay within 0.10 ns of the mean of the subtree that it
 hangs on, so that no bank drifts toward the edge of the 0.15 ns register skew
 on its own. ``make clock-skew`` reports every gate against this limit.
 
-.. list-table:: Clock tree on the layout of the fourteenth whole sign-off run, commit 4c57065 (``make clock-skew``)
+.. list-table:: Clock tree on the layout of the release 1.5 run, commit cd1a47c (``make clock-skew``)
    :header-rows: 1
 
    * - figure
      - slow
      - typical
+     - fast
    * - ``clk_core`` register skew, side A, side B, ungated, whole clock
-     - 0.126, 0.134, 0.097, 0.136 ns
-     - 0.079, 0.127, 0.061, 0.127 ns
+     - 0.128, 0.114, 0.099, 0.128 ns
+     - 0.074, 0.078, 0.065, 0.092 ns
+     - 0.059, 0.069, 0.047, 0.086 ns
    * - ``clk_core`` subtree means apart
-     - 0.006 ns
-     - 0.009 ns
+     - 0.018 ns
+     - 0.018 ns
+     - 0.008 ns
    * - register-level gates, largest offset of a bank's mean from its
        subtree's
-     - -0.052 ns
-     - -0.038 ns
+     - +0.064 ns
+     - +0.036 ns
+     - -0.029 ns
    * - ``clk_afe`` register skew, whole clock, and subtree means apart
-     - 0.086 and 0.045 ns
-     - 0.083 and 0.038 ns
+     - 0.114 and 0.025 ns
+     - 0.105 and 0.031 ns
+     - 0.091 and 0.029 ns
    * - ``clk_ring`` register skew
-     - 0.030 ns
-     - 0.027 ns
+     - 0.017 ns
+     - 0.016 ns
+     - 0.019 ns
    * - latest register, ``clk_core``, ``clk_afe``, ``clk_ring``
-     - 2.256, 1.781, 1.661 ns
-     - 1.449, 1.141, 1.061 ns
+     - 2.255, 1.819, 1.633 ns
+     - 1.425, 1.163, 1.039 ns
+     - 0.951, 0.777, 0.692 ns
    * - lockup latches, falling edge, latest
-     - 2.727 ns
+     - 2.729 ns
      - 1.735 ns
+     - 1.152 ns
 
 The tree builder alone does not meet this budget with the register-level
 gates. Port B's capture flops of each SRAM stand in a row along its pin edge,
@@ -1107,7 +1126,16 @@ gives 17.9 fF. Their leakage is 0.80 nW and 0.40 nW, as the Liberty file
 gives.
 
 A stage of its own places the decap cells after the clock tree and before
-routing (``flow/decap.tcl``). It fills the zones in the order of the table,
+routing (``flow/decap.tcl``). It first closes the gaps of one to three sites
+between cells, which no decap cell fits: within each run of cells that such
+gaps separate, every cell moves left to meet the cell before it, by 4 um at
+most, so that the gaps join the free span at the run's end. On the
+release 1.5 layout this moved about 6,000 cells and gave 22 pF more
+decap. Limits of 2 and 6 um gave the same decap, but the layouts that
+followed kept only +0.66 and +0.69 ns of setup in ``func`` after the repair
+on the routed database, against +0.96 ns with 4 um. The setup margin
+therefore rests on the layout that was kept rather than on the limit. It
+fills the zones in the order of the table,
 each from the rows nearest the SRAM pin edges, where the lanes draw most
 and the grid's lower layers stop. Along each row it leaves a room of eight
 sites free at least every 30 um, so that the repair cells of routing and of
@@ -1131,10 +1159,19 @@ therefore rests on the core's grid sharing the charge between zones within
 the cycle. In release 1.3 the standard cells drew 53.52 mW, and 2.52 nF of
 decap with the held logic left about 109 mV. The register-level clock gates
 (see `Register-level clock gates`_) took the standard-cell power down, and
-the rooms and the smaller netlist gave the decap room. The power goal of the
-sign-off configuration holds the whole chip's power at the virus draw to
-66.90 mW, which is the 31.76 mW that 3.208 nF allows the standard cells
-within 60 mV, plus the SRAMs' and pads' power. ``flow/decap.tcl`` writes the
+the rooms and the smaller netlist gave the decap room.
+
+Release 1.5 added the cells of the scan capture timing (`Capture cycle`_),
+which took rows from the decap. The layout of the release 1.5 run holds
+84,708 decap cells (76,148 ``sg13g2_decap_8`` and 8,560 ``sg13g2_decap_4``)
+with 2.854 nF, of which 0.170 nF stands in the repair rooms, and 0.363 nF of
+held logic. Its standard cells draw 31.72 mW at the virus draw (192.2 pC a
+cycle, decap and fill leakage aside), about 59.7 mV of droop. The power goal
+of the sign-off configuration holds the whole chip's power at the virus draw
+to 66.99 mW, which is the 31.85 mW that 3.217 nF allows the standard cells
+within 60 mV, plus the SRAMs' 34.25 mW and the pads' 0.89 mW. Before the
+gaps were closed, the trial layout that met the other targets held
+2.833 nF, which allowed 31.64 mW against the 31.74 mW drawn. ``flow/decap.tcl`` writes the
 decap stage's placement, before the rooms, into
 ``build/tynset/reports/decap.rpt``, against the zone needs of the release 1.1
 plan, which set the order in which the stage fills the zones.
@@ -1381,11 +1418,9 @@ their latches stay transparent and follow their enables, and the first edge
 after the side gate opens takes the enable of that cycle. The enable must
 settle before the clock rises at the gate, which is earlier than at the
 gate's flops by the gate's delay and its tree. The sign-off times this gating
-check in every mode at the slow and fast corners. No mode times the fall of
-``scan_en`` into the test enables at the end of a shift, because the
-sign-off's modes hold ``scan_en`` constant. The same holds for the scan
-flops' own ``SCE`` pins, and the 40 ns shift period leaves far more than the
-gates' clock lead.
+check in every mode at the slow and fast corners. In ``capture`` it also
+times ``scan_en`` into every gate's test enable and every scan flop's
+``SCE`` pin, on both edges (`Scan and test`_).
 
 A spare flop hangs on the clock above the register-level gates (see `Spare
 cells`_), so it keeps its clock when a fix uses it. A fix that adds a bit to
@@ -1510,9 +1545,117 @@ In ``shift`` the tester drives all three clock pins in phase, but the three
 trees reach their flops at different times. A chain therefore crosses from
 one clock domain to the next only through a lockup latch. No chain ends on the
 first stage of a synchronizer. ``scan_out`` is driven low unless ``test_mode``
-is high. In ``test_mode`` the clock gates are forced open and the reset
+is high. In ``test_mode`` the side clock gates are forced open and the reset
 synchronizers are bypassed, so ``rst_n`` reaches every flop directly.
-``scan_en`` fans out to every flop and gets its own buffer tree.
+``test_mode`` also masks each side's ``SOFT_RESET`` bit, so a load may put
+any value into the settings registers without resetting a side.
+
+Capture cycle
+~~~~~~~~~~~~~
+
+Each pattern is loaded, captured in one cycle and unloaded while the next
+pattern is loaded. The tester keeps ``test_mode`` and ``rst_n`` high for the
+whole test, and drives the functional inputs with the pattern's values from
+the start of the load to the end of the capture cycle. Every edge of the
+table falls on the 40 ns test clock, and the three clock pins move together,
+at most 0.2 ns apart. An input may also change up to 0.2 ns before the edge
+that it follows, and the tester strobes each output in the last 12 ns before
+an edge.
+
+.. list-table:: Capture cycle
+   :header-rows: 1
+
+   * - step
+     - ``scan_en``
+     - clock pins
+   * - load
+     - high
+     - one rising edge per bit of the longer chain
+   * - end of the load
+     - falls 0 to 12 ns after the last shift edge
+     - low for the rest of the cycle
+   * - output strobe
+     - low
+     - the functional outputs show the loaded state 28 to 40 ns after the
+       last shift edge
+   * - capture
+     - low
+     - one rising edge on all three pins together, 40 ns after the last shift
+       edge
+   * - start of the unload
+     - rises 0 to 12 ns after the capture edge
+     -
+   * - unload
+     - high
+     - one rising edge per bit of the longer chain, which also loads the next
+       pattern
+
+All three clocks capture on the same edge, so one pattern set covers every
+domain, and the paths between ``clk_core``, ``clk_afe`` and ``clk_ring``
+become synchronous paths of the test clock. ``capture`` times them like any
+other path, with each tree's own insertion delay in its setup and hold
+checks, and has no false path or clock group. Pulsing one clock per pattern
+would leave the crossings to be masked instead. The tester's 0.2 ns between
+clock pins adds to the hold uncertainty of every path between two clocks
+(0.25 ns in all), and the inputs' minimum delay is -0.2 ns in both test
+modes. At zero skew about 165 paths between the clocks held less than 0.2 ns
+at the fast corner, so a tester whose clock pins drifted apart would have
+failed good dies. The 1.2 ns of setup uncertainty covers the skew.
+
+In capture each flop takes its functional data if its clock is enabled and
+keeps its loaded value if not. The side gates are open, because their test
+enable is ``test_mode``. The test enable of every register-level gate is
+``scan_en``, which is low, so each gate passes the capture edge exactly when
+its functional enable, as loaded into the chains, is high. A bank whose
+enable is low holds its loaded values, as a bank does in functional use, and
+the expected response must follow the same rule. The lockup latches lie on
+the scan path alone, between one domain's last flop and the next domain's
+``SCD`` pin, so nothing reads them in capture. Each ``scan_out`` shows its
+chain's last flop.
+
+The SRAMs are not in the chains. Their clocks come from ``clk_core`` with
+every capture and shift edge, and they read and write whatever their wrapper
+and BIST registers command, so a shift leaves their contents unknown. The
+DOUT capture registers take the output of the read that the last shift edge
+made, which a pattern generator that sees the SRAMs as black boxes must take
+as unknown.
+
+``scan_en`` passes six delay cells (``sg13g2_dlygate4sd3_1``) behind its
+pad and then a buffer tree that the load repair of placement builds, to the
+``SCE`` pins of the scan flops and of the register-level gates (6,678 pins,
+1,192 cells in all, 6 to 27 levels). The tester
+moves it up to 12 ns after an edge, which leaves it 26.8 ns of the 40 ns
+cycle less the setup uncertainty, so setup has room to spare. Hold is the
+limit: ``scan_en`` may move right at an edge, while the clock trees reach
+the flops 1 to 2.3 ns after the clock pads at the slow corner. Without the
+delay cells the pins nearest the pad missed hold by up to 0.80 ns at the slow
+corner and 0.45 ns at the fast one. The clock tree stage adds the cells one
+at a time until every path from ``scan_en`` has 0.3 ns of hold in
+``capture`` at both corners, on the placement's estimate, with the tester's
+-0.2 ns of input delay. On the release 1.5 layout ``scan_en`` reaches its
+pins 3.80 to 9.38 ns after the tester's edge at the slow corner (1.62 to
+3.68 ns at the fast corner), and holds +1.92 and +0.61 ns of hold. ``make
+clock-skew`` reports the tree and its arrival against the test clock at each
+pin.
+
+A pattern has one capture pulse. The functional inputs of the SRAM
+wrappers' BIST multiplexers drive only SRAM pins, which no capture observes,
+and the memory BIST selects the other input, so neither test reaches them.
+A capture of several pulses with a model of the SRAMs would, and
+``capture`` already times consecutive capture cycles, but it is not part of
+this release.
+
+``make scan-capture`` simulates the capture cycle on the final netlist. It
+loads both chains with random data, then all zeros and all ones, applies the
+capture as the table gives it and unloads the chains. The value that each
+flop should capture is worked out without the chains, from the netlist's
+data pins and register-level gate enables sampled just before the capture
+edge, and every flop's unloaded value is compared with it. The simulation
+has no delays and two states, so it checks the wiring (every ``SCE`` pin,
+the gates' test enables, the chain order and the capture pulse of every
+domain) and the capture rule. The SRAM outputs hold the simulator's random
+contents, not unknowns. The timing of the cycle, ``scan_en`` included, is
+checked by ``capture`` in the sign-off alone.
 
 Spare cells
 -----------
@@ -1658,7 +1801,7 @@ carries a written reason.
      - 60.38 ns, uncertainty 1.812 ns setup and 0.05 ns hold
    * - ``clk_ring`` in ``func`` and ``mbist``
      - 100 ns, uncertainty 3.0 ns setup and 0.05 ns hold
-   * - every clock in ``shift``
+   * - every clock in ``shift`` and ``capture``
      - 40 ns, uncertainty 1.2 ns setup and 0.05 ns hold
    * - ``afe_*`` in ``func`` and ``mbist``
      - input 24 ns, output 30 ns
@@ -1666,7 +1809,7 @@ carries a written reason.
      - input 27 ns, output 27 ns
    * - ``ring_*`` and ``alarm_*`` in ``func`` and ``mbist``
      - input 40 ns, output 40 ns
-   * - every port in ``shift``
+   * - every port in ``shift`` and ``capture``
      - input 12 ns, output 12 ns
    * - port driver and load
      - ``sg13g2_buf_4``, 5 pF
@@ -1694,10 +1837,12 @@ targets below, which the project's own scripts check. A miss stands in
      - each zone's decap need of the plan, 2.83 nF in all
    * - standard-cell power at the virus draw (`Decoupling`_), an estimate
      - at most what the decap and held logic supply within 60 mV of droop
-       (31.76 mW on the twelfth whole run's layout), held by the sign-off's
+       (31.85 mW on the release 1.5 layout), held by the sign-off's
        goal on the whole chip's power
    * - setup at the slow corner in ``func`` and ``mbist``
      - at least +0.90 ns, so that the slack keeps covering droop
+   * - hold at the fast corner in every mode
+     - at least +0.10 ns
    * - current density of every supply wire, via array and pad connection
        (`Current density`_)
      - at most the kit's limit for its layer or cut at 1.25 times the
@@ -1706,6 +1851,9 @@ targets below, which the project's own scripts check. A miss stands in
      - shorter chain at least 95% of the longer
    * - scan shift simulation
      - a pattern passes through both chains
+   * - scan capture simulation (`Capture cycle`_)
+     - every flop of both chains captures or holds as its data pin and gate
+       enables give, in every pattern
    * - four-state simulation after reset
      - no control output unknown
    * - registers after ``rst_n`` alone, from an all-X start with every
@@ -1719,7 +1867,7 @@ targets below, which the project's own scripts check. A miss stands in
    * - idle side clocks, on the RTL and the final netlist
      - no edge of a side's gated core or AFE clock while it is inactive
    * - clock tree
-     - within `Clock tree budget`_ at the slow and typical corners
+     - within `Clock tree budget`_ at the slow, typical and fast corners
    * - floorplan
      - 20 um macro halos, R0 and MX only, pads on the sides given in
        `Pad ring`_, signal routing on Metal1 to Metal5
