@@ -83,6 +83,13 @@ modes = ["shift", "capture"]
 reason = "In scan shift and capture test_mode bypasses the reset synchronizers and the tester holds rst_n high."
 
 [[crossing]]
+scheme = "other"
+from = ["u_core.u_ring.u_shift.command[0]", "u_core.u_ring.u_regs.read_address[5]"]
+to = ["scan_out"]
+modes = ["capture"]
+reason = "Both scan chains end on clk_ring flops, whose values reach scan_out through the test_mode gate; in capture the tester strobes scan_out on the same 40 ns edges that drive all three clock pins, and the mode times the path."
+
+[[crossing]]
 scheme = "reset"
 from = ["u_core.u_settings_a.settings[49]", "u_core.u_settings_b.settings[49]"]
 reason = "A side's soft reset bit joins rst_n ahead of the side's reset synchronizers in both of its clock domains."
