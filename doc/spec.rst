@@ -251,7 +251,7 @@ its registers must stay within 0.10 ns of the mean of the subtree that it
 hangs on, so that no bank drifts toward the edge of the 0.15 ns register skew
 on its own. ``make clock-skew`` reports every gate against this limit.
 
-.. list-table:: Clock tree on the layout of the release 1.5 run, commit cd1a47c (``make clock-skew``)
+.. list-table:: Clock tree on the layout of the fifteenth whole sign-off run, commit a88ae93 (``make clock-skew``)
    :header-rows: 1
 
    * - figure
@@ -1162,7 +1162,7 @@ decap with the held logic left about 109 mV. The register-level clock gates
 the rooms and the smaller netlist gave the decap room.
 
 Release 1.5 added the cells of the scan capture timing (`Capture cycle`_),
-which took rows from the decap. The layout of the release 1.5 run holds
+which took rows from the decap. The layout of the fifteenth whole run holds
 84,708 decap cells (76,148 ``sg13g2_decap_8`` and 8,560 ``sg13g2_decap_4``)
 with 2.854 nF, of which 0.170 nF stands in the repair rooms, and 0.363 nF of
 held logic. Its standard cells draw 31.72 mW at the virus draw (192.2 pC a
@@ -1201,7 +1201,7 @@ the late derate of every cell delay, so it slows the data path and the
 launch clock, while the capture clock keeps its early derate. The setup
 times take the flop's own factor.
 
-.. list-table:: Setup slack at the slow corner under droop, twelfth whole run (estimate)
+.. list-table:: Setup slack at the slow corner under droop, fifteenth whole run (estimate)
    :header-rows: 1
 
    * - supply
@@ -1209,30 +1209,31 @@ times take the flop's own factor.
      - worst setup slack
    * - 1.080 V, predicted by the plan
      - 1.000
-     - +0.961 ns
+     - +0.958 ns
    * - 1.050 V
      - 1.074
-     - +0.438 ns
+     - +0.449 ns
    * - 1.030 V
      - 1.130
-     - +0.045 ns
-   * - 1.028 V
-     - 1.137
+     - +0.060 ns
+   * - 1.027 V
+     - 1.138
      - 0 ns
    * - 1.000 V
-     - 1.224
-     - -0.616 ns
+     - 1.223
+     - -0.595 ns
 
 The plan's droop of about 59.7 mV lies within the 60 mV that the slow corner
 leaves for it, so the cells see the corner's 1.080 V, where the setup slack
-is the corner's own +0.961 ns. Timing then covers another 52 mV of droop below
-the corner (release 1.3: +0.139 ns at its predicted 1.031 V, 7 mV of margin).
-Without the scaling for the input slew it would cover 72 mV. The binding path
-at the lowest supply runs from side B's ``u_coef1`` SRAM to its read
-register. For hold, a droop that is deeper at the capture register than at the
-launch register slows the capture clock alone. The +0.119 ns of hold slack at
-the fast corner covers a capture clock 18.9% slower in ``shift`` (22.5% in
-``func``), which the fast models give for a droop about 92 mV deeper at the
+is the corner's own +0.958 ns on the layout of the fifteenth whole run.
+Timing then covers another 53 mV of droop below the corner (release 1.3:
++0.139 ns at its predicted 1.031 V, 7 mV of margin). Without the scaling for
+the input slew it would cover 73 mV. The binding path at the lowest supply
+runs in side B's impulse detector, from ``work_stage1`` to ``step0``. For
+hold, a droop that is deeper at the capture register than at the launch
+register slows the capture clock alone. The +0.115 ns of hold slack at the
+fast corner covers a capture clock 22.8% slower in ``func``, ``shift`` and
+``mbist``, which the fast models give for a droop about 109 mV deeper at the
 capture register. Every figure here is an estimate from static timing with
 factors from single stages. No dynamic simulation of the supply was run.
 

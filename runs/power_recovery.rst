@@ -459,6 +459,8 @@ The droop figures are estimates from the plan's static charge model. No
 simulation of the supply over time was run, and the decap is placed by zone
 without matching each zone's own need: the lane channels hold about a
 quarter of theirs, so the estimate rests on the core sharing the charge
-within a cycle. The power goal's margin is 0.006 mW. The time at which
-``scan_en`` falls into the gates' test enables after a shift is not timed in
-any mode (review row G5).
+within a cycle. The power goal's margin is 0.021 mW on the fourteenth whole
+run's layout (0.006 mW on the thirteenth). The time at which ``scan_en``
+falls into the gates' test enables after a shift is not timed in any mode
+of release 1.4 (review row G5). Release 1.5 times it in its ``capture``
+mode (``capture.rst``).
