@@ -248,7 +248,7 @@ above on the same layout.
      - 127 ps, 90 ps
    * - router violations, DRC markers
      - 0, 0
-     - 0, RELEASE_DRC
+     - 0, 0
 
 Not checked
 -----------
