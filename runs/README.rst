@@ -349,3 +349,43 @@ design. A record of each run stands beside this table.
      - 0
      - 799,550
      - ``release.rst``
+   * - capture mode read on the release 1.4 layout
+     - 0e834de with the capture constraints
+     - sign-off slack only
+     - +0.999
+     - 0
+     - -0.800 (capture, slow corner)
+     - 1
+     - 0
+     - 799,550
+     - ``capture.rst``
+   * - capture trials, thirteen layouts from the clock tree stage on
+     - 6f9eae3 and its drafts
+     - routed-database repair, clock skew check, sign-off power
+     - +0.550 to +1.017
+     - 0
+     - +0.094 to +0.140
+     - 1 to 4
+     - 0
+     -
+     - ``capture.rst``
+   * - fifteenth whole run, capture mode timed, record renewed
+     - a88ae93 (layout of cd1a47c)
+     - sign-off, PASS, with the kit's extra DRC rules
+     - +0.958
+     - 0
+     - +0.115
+     - 3
+     - 0
+     - 805,699
+     - ``capture.rst``
+   * - release 1.5 run, clean clone, release bars
+     - 9ddfe4c
+     - sign-off, PASS; every own check passed
+     - +0.958
+     - 0
+     - +0.115
+     - 3
+     - 0
+     - 805,699
+     - ``release.rst``

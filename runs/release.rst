@@ -1,8 +1,230 @@
 Releases
 ========
 
+Release 1.5
+-----------
+
+The release run rebuilt the chip from a clean clone of commit 9ddfe4c into an
+empty build folder, with the command::
+
+   make signoff RELEASE=1 THREADS=8
+
+It ran synthesis, every layout stage with the ``capture`` mode in the clock
+tree, routing and routed-database stages, the delay cells behind the
+``scan_en`` pad, the closing of small gaps before the decap and the AFE leaf
+balance, the GDS and the views, then ``signoff run signoff/tynset.toml
+--release``, then every own check with its planted fault, ``make
+scan-capture`` among them, and the hand-off package. It started at 11:07
+UTC on 25 December and ended at 12:54 UTC, 107 minutes in all, on a machine
+that ran the fifteenth run's own checks beside it for its first half hour;
+its log ends with no error from make. The commit
+titled "Release 1.5" (tag ``v1.5``) adds only documents and this record to
+9ddfe4c. Against release 1.4 it brings the ``capture`` mode with
+``scan_en`` timed, the tester's skew between pins in both test modes, the
+``scan_en`` delay cells and held tree, the capture simulation, the clock
+tree budget at the fast corner, the setup margin on the global routes, the
+AFE leaf balance, the closing of small gaps before the decap, and the power
+goal recomputed for that layout (``capture.rst``). The RTL, the testbench
+and its cases are those of release 1.3 and 1.4, as the locked limits hold
+them.
+
+A first attempt, from a clean clone of commit cd1a47c, stopped twice. The
+machine's disk filled during the GDS stage, and then ``make signoff
+RELEASE=1 RECORD=1`` stopped at once, since the sign-off writes no record
+in a release run::
+
+    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+In that clone the fifteenth whole run (``signoff run signoff/tynset.toml
+--record``) then renewed ``runs/signoff.csv``, and the release run started
+from the commit that holds it. A first try of that run stopped on the
+crossings check, which found the scan chain ends' path to ``scan_out`` in
+``capture``; commit a88ae93 lists it, and the run was started again.
+
+The layout came out as in the fifteenth whole run: its ``final.def`` is
+equal byte for byte to that run's, and the record item passed 21 of 21
+against the record that the fifteenth run wrote.
+
+Sign-off
+~~~~~~~~
+
+.. code-block:: none
+
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    PASS  bench        17 of 17 items passed, 119 s
+    PASS  crossings    15 of 15 items passed, 146 s
+    PASS  slack        84 of 84 items passed, 211 s
+    PASS  coverage     3 of 3 items passed, 230 s
+    PASS  clocks       38 of 38 items passed, 273 s
+    PASS  sdc          40 of 40 items passed, 273 s
+    PASS  gatesim      24 of 24 items passed, 449 s
+    PASS  power        5 of 5 items passed, 478 s
+    PASS  ir           2 of 2 items passed, 707 s
+    PASS  mutants      2 of 2 items passed, 753 s
+    PASS  rtl          7 of 7 items passed, 820 s
+            note: not a full proof: 616 of 21441 compare points rest on 20000 random cycles (u_core.u_side_a.u_ffe.error_level[10], u_core.u_side_a.u_ffe.error_level[11], u_core.u_side_a.u_ffe.error_level[12] and 613 more)
+    PASS  routing      5 of 5 items passed, 904 s
+    PASS  drc          3 of 3 items passed, 1300 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  lvs          21 of 21 items passed, 1424 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS tynset: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The release folder lies outside the shared tree, so the sign-off had no
+lock to compare. The continuous integration compared it on the release
+commit (``signoff lock``, LOCK PASS, 0 of 22 locked files missing or
+changed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4
+     - release 1.5
+   * - setup slack, slow corner (func and mbist; shift; capture)
+     - +0.999 ns; +15.74 ns; not timed
+     - +0.958 ns; +14.89 ns; +14.89 ns
+   * - hold slack, fast corner, every mode
+     - +0.117 ns (capture not timed)
+     - +0.115 ns, capture included
+   * - power at the virus draw (estimate on the SRAMs' typical view), of it
+       standard cells
+     - 66.88 mW, 31.74 mW (goal 66.90 mW)
+     - 66.92 mW, 31.78 mW (goal 66.99 mW)
+   * - IR drop, VDD and VSS
+     - 0.56% and 0.32%
+     - 0.40% and 0.32%
+   * - standard-cell area (decap and fill not counted)
+     - 799,550 um2, 11,322 um2 of it spare cells
+     - 805,699 um2, 11,322 um2 of it spare cells
+   * - logic cells, synthesized cells
+     - 35,986; 37,042
+     - 35,986; 37,042
+   * - ``clk_core`` register skew, slow and fast corner
+     - 0.136 ns and 0.121 ns
+     - 0.128 ns and 0.086 ns
+   * - ``scan_en`` tree, hold in capture at the slow and fast corner
+     - 1,155 cells; -0.800 and -0.450 ns
+     - 1,192 cells with six delay cells; +1.917 and +0.610 ns
+   * - decap cells
+     - 84,094, 2.848 nF
+     - 84,708, 2.854 nF
+   * - droop margin (``make droop-margin``)
+     - +0.999 ns at 1.080 V
+     - +0.958 ns at 1.080 V, zero at 1.027 V
+   * - coverage of lines and branches, mutants caught (all, control)
+     - 99.07%, 98.00%; 93%, 80%
+     - 99.07%, 98.00%; 93%, 80%
+
+The mutant survivors are those of release 1.4 (27, 33, 96, 100, 101 and
+104).
+
+Own checks
+~~~~~~~~~~
+
+.. code-block:: none
+
+    scan: PASS chain 0, 3382 bits arrive after exactly 3318 shifts
+    scan: PASS chain 1, 3405 bits arrive after exactly 3295 shifts
+    scan_capture: PASS 66 patterns, 6613 flops compared in each, 325831 captured and 110627 held in all
+    four_state: PASS 14 and 12 DAC frames, 9 and 7 valid decisions
+    reset_clear: PASS all 434 register signals known after the minimum rst_n with the clocks stopped
+    power: PASS idle 1.9158 mW is 5.98% of the power virus's 32.0568 mW, against at most 15%
+    utilization: left out as spare cells, 720 cells of 11322 um2 (spare_*)
+    utilization: PASS utilization 51.4% against at most 53%
+    utilization: 51.8% with the spare cells, which the target does not count
+    gate_bist: PASS sides A and B of build/tynset/views/tynset_chip.v, March C- finds no fault in the six SRAMs
+    gate_bist: PASS RTL, each of the 24 held read bits sets exactly its own SRAM's fail bit, and the clean runs pass
+    gate_bist: PASS build/tynset/views/tynset_chip.v, each of the 24 held read bits sets exactly its own SRAM's fail bit, and the clean runs pass
+    idle_clocks: PASS RTL, each side's gated clocks stop while it is inactive and run while it is active
+    idle_clocks: PASS build/tynset/views/tynset_chip.v, each side's gated clocks stop while it is inactive and run while it is active
+    clock_skew: slow clk_core whole clock         6226 registers  insertion 2.126 2.185 2.255 ns  skew 0.128 ns (at most 0.15)  subtree means 0.018 ns apart (at most 0.05)
+    clock_skew: slow scan_en hold slack in capture 1.917 ns at u_core.u_side_b.u_hist.bist_read_data[0]$_DFFE_PP0P_/SCE, 0 endpoints below zero
+    clock_skew: typ clk_core whole clock         6226 registers  insertion 1.333 1.382 1.425 ns  skew 0.092 ns (at most 0.15)  subtree means 0.018 ns apart (at most 0.05)
+    clock_skew: fast clk_core whole clock         6226 registers  insertion 0.866 0.915 0.951 ns  skew 0.086 ns (at most 0.15)  subtree means 0.008 ns apart (at most 0.05)
+    clock_skew: fast scan_en hold slack in capture 0.610 ns at u_core.u_reset_ring.stages[0]$_DFF_PN0_/SCE, 0 endpoints below zero
+    clock_skew: PASS at the slow, typical and fast corners
+    current_density: PASS worst 46.1% of the limit at 1.25 times the virus draw, Metal1 on VDD at (477.180, 1568.700) in rails
+    decap_capacitance: PASS 9 runs of 6 cells in 2.3 s, table in build/checks/decap_capacitance/decap_capacitance.csv
+    spare_map: PASS 40 of 40 clusters hold the planned 18 cells (a21oi 1, buf 1, flop 2, inv 2, mux2 1, nand2 2, nand3 1, nor2 2, o21ai 1, tie 4, xor2 1)
+    spare_map: PASS 0 spare cells stand on an SRAM grown by 20 um, of 6 SRAMs
+    spare_map: PASS 80 of 80 spare flops take a clock that no register-level clock gate stops, 0 behind one, 0 not traced
+    droop_delay: 50 passed, 0 failed
+    droop_margin: setup slack reaches 0 at 1.027 V, 53 mV below the slow corner
+    droop_margin: PASS setup slack 0.958 ns at the predicted 1.080 V
+    scan-shift: failed on the planted fault, as it must
+    scan-capture-flop: failed on the planted fault, as it must
+    scan-capture-gate: failed on the planted fault, as it must
+    scan-capture-order: failed on the planted fault, as it must
+    scan-capture-clock: failed on the planted fault, as it must
+    four-state: failed on the planted fault, as it must
+    reset-clear: failed on the planted fault, as it must
+    idle-power: failed on the planted fault, as it must
+    utilization: failed on the planted fault, as it must
+    gate-bist: failed on the planted fault, as it must
+    bist-faults-rtl: failed on the planted fault, as it must
+    bist-faults: failed on the planted fault, as it must
+    idle-clocks-rtl: failed on the planted fault, as it must
+    idle-clocks: failed on the planted fault, as it must
+    clock-skew: failed on the planted fault, as it must
+    clock-skew-gate: failed on the planted fault, as it must
+    current-density: failed on the planted fault, as it must
+    decap-capacitance: failed on the planted fault, as it must
+    spare-map: failed on the planted fault, as it must
+    droop-delay: failed on the planted fault, as it must
+    droop-margin: failed on the planted fault, as it must
+    check-floorplan-fails: the check failed both wrong floorplans, as it must
+    model: 66 passed, 0 failed
+    handoff: clock-to-output delays of 10 outputs rise from the fast view through the typical to the slow one
+    handoff: PASS 13 views in build/handoff, listed in MANIFEST.txt
+    handoff-fails: the package refused a missing view, as it must
+    handoff-fails: the package refused a fast view with the slow corner's delays, as it must
+    make exit 0
+
+Skipped or unchecked
+~~~~~~~~~~~~~~~~~~~~
+
+- The release bars leave out the kit's extra DRC rules for a design of over
+  10,000 cells; the fifteenth whole run ran them on the same layout and
+  passed.
+- The sign-off RTL comparison left 616 of 21,441 compare points on 20,000 random
+  cycles rather than a proof.
+- The capture simulation has no delays and two states, no test patterns
+  exist, and one capture pulse does not observe the functional inputs of
+  the SRAM wrappers' BIST multiplexers (design review C2 and C3).
+- The droop figures are estimates from the plan's static charge model and
+  static timing with simulated stage delays; the power goal has 0.066 mW to
+  spare and the ``clk_core`` skew 0.022 ns, and both, like the setup slack,
+  rest on the layout that was kept among the trials (``capture.rst``).
+- The points of the earlier releases below on pad-rule markers, antennas at
+  the pads, power, IR, delay-free gate simulation, the reset sweep, the echo
+  step assertion and the bench's run time stand, listed in ``README.rst``.
+
 Release 1.4
 -----------
+
+Release 1.4 was built again from a clean clone of its tag on 25 December,
+after the locked limits had gained the ``capture`` mode, in a folder without
+the shared tree, as the release 1.0 to 1.2 runs were, and with the same
+command. Its limits file predates the ``capture`` mode, so beside today's
+lock only the lock item differs, and without the shared tree the sign-off
+has no lock to compare:
+
+.. code-block:: none
+
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS tynset: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Its ``final.def`` equals that of the release 1.4 run byte for byte. The run
+started at 08:44 UTC. The sign-off and every own check passed, but the
+machine's disk filled while the planted faults ran, and the idle power
+check's fault run stopped on a bench that did not build, 62 minutes in. The
+rest of ``make signoff``'s list (every planted fault, the floorplan check
+and its faults, the model check and the hand-off package) ran again in the
+same folder in 26 minutes and passed: every planted fault failed on its
+verdict, and the package held its 12 views.
 
 The release run rebuilt the chip from a clean clone of commit 949c75b into an
 empty build folder, with the command::
