@@ -14,7 +14,9 @@ Pins
 
 All pins are single-bit, except the scan buses. Every input is sampled on the
 rising edge of its clock and every output changes only after a rising edge of
-its clock.
+its clock, except that ``rst_n`` takes every output low as soon as it falls,
+and a side's soft reset takes that side's ``dac_data`` and ``dac_sync`` low as
+soon as it reaches the side (see `Reset`_).
 
 .. list-table::
    :header-rows: 1
@@ -209,10 +211,18 @@ queue full is dropped and sets the side's sticky decision overflow status
 bit. The impulse bit is set when the side detected an impulse on either phase
 of that symbol. A side in reset gives zero slots with valid low. A side that
 is deactivated still sends the decisions that its queue holds or that its
-last pass produces, and then zero slots with valid low.
+last pass produces, even while the queue is filling, and then zero slots with
+valid low. If the side is activated again while its filling queue still
+holds a decision, that decision waits until the queue holds two entries.
 
-The queue delays each decision by two to three symbols, so that the free
-phase between the framer and ADC frames neither loses nor repeats a decision.
+While the side stays active, a decision reaches the framer 69 to 101 AFE
+clocks (2.2 to 3.2 symbols) after the edge that samples position 29 of its
+ADC frame, counted to the edge that drives bit 0 of its receive frame, at the
+nominal clock rates. The framer's phase sets the value within that range.
+With ``clk_afe`` fast against ``clk_core`` by more than 0.2%, up to the limit
+of 0.26% in *Tynset-EC integration* (section *Clocks and resets*), the delay
+can be one AFE clock longer. The two-entry fill is what lets the free phase
+between the framer and ADC frames neither lose nor repeat a decision.
 
 Register ring
 -------------
@@ -255,6 +265,8 @@ complete command frame, most significant bit first.
      - read data, or the register's value after a write, bits 15 to 0
    * - 24 to 31
      - 0
+
+From position 31 until the next ``ring_sync``, ``ring_dout`` is low.
 
 A read takes the register's value at one point between the edge that
 samples position 7 and the edge that samples position 31 of its command
@@ -328,13 +340,16 @@ read-clear.
      - 15:0
      - 0x0000
      - longest echo pass since the last read, in core cycles from its
-       first to its last coefficient read, inclusive
+       first to its last coefficient read, inclusive; a pass that a BIST
+       start aborts at or before its last coefficient read does not count,
+       and one that it aborts after that read counts
    * - 0x7
      - ``LEVEL``
      - RO
      - 15:0
      - 0x0200
-     - tracked residual level of the impulse detector
+     - tracked residual level of the impulse detector; changes once per
+       pass, after both level steps
 
 .. list-table:: ``STATUS`` fields
    :header-rows: 1
@@ -408,9 +423,10 @@ A side accepts symbols once it is active and its memory clear has ended. Each
 symbol starts one echo pass of 256 cycles. A pass never starts less than 264
 core cycles after the previous pass started. A symbol that comes earlier is
 held until then and sets ``OVERRUN``. A symbol that comes while another is
-held is dropped and counts in ``LOST``; the held symbol is processed. Symbols
-that come while the side is inactive, in its memory clear or in a BIST run
-are discarded without status.
+held is dropped and counts in ``LOST``; the held symbol is processed. A held
+symbol whose side is deactivated before its pass starts is discarded.
+Symbols that come while the side is inactive, in its memory clear or in a
+BIST run are discarded without status.
 
 Reset
 -----
@@ -467,26 +483,41 @@ every word of its three SRAMs in one 256-cycle pass. ``READY`` is low until
 this clear ends, and the side takes no symbol before it.
 
 A write of 1 to a side's bit of ``BIST_CTRL`` starts that side's memory BIST
-at once, whether the side is active or not. It aborts a pass or clear in
-progress; the aborted pass gives no residual, no coefficient update and no
-decision. The BIST runs March C- (w0; up r0 w1; up r1 w0; down r0 w1; down
-r1 w0; r0) with data words of all zeros and all ones over all three SRAMs at
-once, first through port A and then through port B. It clears the side's
-done and fail bits when it starts, and sets done, and fail for each SRAM that
-read a wrong word, when it ends. The memory clear follows, and it returns
-the whole datapath of the side to its reset state, as after a reset: the
-tracked levels (``LEVEL`` reads 512 again), the pending impulse terms, the
-equalizer and the echo steps. A start while that side's BIST runs is
-ignored.
+at once, whether the side is active or not. It aborts a memory clear in
+progress. A start that takes effect at or before edge ``S + 260`` of a pass
+aborts that pass, where edge ``S`` reads tap 0 (specification, section *Echo
+pass*); the aborted pass gives no residual, no coefficient update and no
+decision. A later start, and the equalizer work of an earlier pass, still give
+their decisions, and decisions already in the queue are sent. The BIST runs
+March C- (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0) with data words
+of all zeros and all ones over all three SRAMs at once, first through port A
+and then through port B. It clears the side's done and fail bits when it
+starts, and sets done, and fail for each SRAM that read a wrong word, when it
+ends. The memory clear follows, and it returns the whole datapath of the side
+to its reset state, as after a reset: the tracked levels (``LEVEL`` reads 512
+again), the pending impulse terms, the equalizer and the echo steps. A start
+while that side's BIST runs is ignored.
 
 Activation and deactivation
 ---------------------------
 
-``ACTIVE`` takes effect at the next symbol boundary. A side that is
-deactivated during a pass finishes the pass, its equalizer update and its
-decision, and finishes the DAC frame that it is sending, with ``dac_sync``
-low afterwards. It then starts no new pass or DAC frame, and its clocks
-stop. Deactivation during a BIST run lets the run and its clear finish.
+A write of ``CTRL`` reaches the side within 4 core cycles of the edge that
+samples position 31 of its command frame. A cleared ``ACTIVE`` applies to
+each symbol as it reaches the side, 2 to 3 core cycles after the edge that
+samples its position 29: once the write of 0 has reached the side, every
+symbol that reaches it is discarded, even one whose ADC frame began before
+the write. A set ``ACTIVE`` passes a two-flop synchronizer into ``clk_afe``,
+and the side's AFE port takes an ``adc_sync`` sampled on the third
+``clk_afe`` edge after the write reaches the side, or a later one; one
+sampled on the fourth ``clk_afe`` edge after the command's position 31, or
+any later one, is always taken.
+
+A side that is deactivated during a pass finishes the pass, its equalizer
+update and its decision, and finishes the DAC frame that it is sending, with
+``dac_sync`` low afterwards. An ``adc_sync`` during that frame ends it there,
+and ``dac_data`` and ``dac_sync`` are low from there. It then starts no new
+pass or DAC frame, and its clocks stop. Deactivation during a BIST run lets
+the run and its clear finish.
 
 Requests that meet
 ------------------
@@ -505,8 +536,15 @@ Requests that meet
      - applies from the next pass
    * - setting written while the side is inactive or in soft reset
      - kept, applies at the first pass after
-   * - BIST start during a pass or a memory clear
-     - the pass or clear is aborted and the BIST runs
+   * - BIST start during a memory clear, or during a pass at or before its
+       edge ``S + 260``
+     - the clear or pass is aborted and the BIST runs
+   * - BIST start after edge ``S + 260`` of a pass, or during the equalizer
+       work of a pass
+     - the pass and its equalizer work give their decision, and the BIST
+       runs
+   * - BIST start with decisions in the queue
+     - they are sent
    * - BIST start while the side's BIST runs
      - ignored
    * - BIST start while the side is in soft reset
@@ -531,5 +569,11 @@ Requests that meet
      - the slot goes into the next DAC frame
    * - deactivation with decisions in the queue
      - they are sent, one per frame
+   * - deactivation while a symbol is held
+     - the symbol is discarded, and ``OVERRUN`` stays set
+   * - reactivation while a filling queue holds a decision
+     - the decision waits until the queue holds two entries
+   * - ``adc_sync`` during the last DAC frame of a deactivated side
+     - the frame ends there
    * - two impulses within 16 samples
      - their template terms add

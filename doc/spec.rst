@@ -350,7 +350,7 @@ Impulse detector
 
 The detector keeps the tracked level ``L`` (16 bits unsigned, reset 512).
 All comparisons and limits of a pass use ``L`` as it was when the pass
-started. ``THRESH`` and ``CLIP`` are the 8-bit settings.
+started. ``THRESH`` and ``CLIP`` are the unsigned 8-bit settings.
 
 .. code-block:: none
 
@@ -420,7 +420,7 @@ For the pass of symbol ``n``:
    errc   = min(max(err, -limf), limf)
    Le    <- Le + ((|err| - Le + 16) >>> 5)
    f[i]  <- sat_20(f[i] + ((gf * v[2n-1-i] + 32768) >>> 16))  for i = 0..N-1
-   gf    <- sat_16((errc * MU_FFE + 128) >>> 8)
+   gf    <- sat_16((errc * MU_FFE + 128) >>> 8)              MU_FFE unsigned
 
 The update of pass ``n`` uses the step ``gf`` of pass ``n-1`` with that pass's
 inputs, and ``y`` of pass ``n`` uses the coefficients before this update. The
