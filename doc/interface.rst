@@ -215,10 +215,11 @@ last pass produces, even while the queue is filling, and then zero slots with
 valid low. If the side is activated again while its filling queue still
 holds a decision, that decision waits until the queue holds two entries.
 
-While the side stays active, a decision reaches the framer 69 to 101 AFE
-clocks (2.2 to 3.2 symbols) after the edge that samples position 29 of its
-ADC frame, counted to the edge that drives bit 0 of its receive frame, at the
-nominal clock rates. The framer's phase sets the value within that range.
+While the side stays active, and its ADC frames and the framer frames each
+come every 32 clocks, a decision reaches the framer 69 to 101 AFE clocks (2.2
+to 3.2 symbols) after the edge that samples position 29 of its ADC frame,
+counted to the edge that drives bit 0 of its receive frame, at the nominal
+clock rates. The framer's phase sets the value within that range.
 With ``clk_afe`` fast against ``clk_core`` by more than 0.2%, up to the limit
 of 0.26% in *Tynset-EC integration* (section *Clocks and resets*), the delay
 can be one AFE clock longer. The two-entry fill is what lets the free phase
@@ -482,13 +483,17 @@ After any reset of a side, and after each BIST run, the side writes zero to
 every word of its three SRAMs in one 256-cycle pass. ``READY`` is low until
 this clear ends, and the side takes no symbol before it.
 
-A write of 1 to a side's bit of ``BIST_CTRL`` starts that side's memory BIST
-at once, whether the side is active or not. It aborts a memory clear in
-progress. A start that takes effect at or before edge ``S + 260`` of a pass
-aborts that pass, where edge ``S`` reads tap 0 (specification, section *Echo
-pass*); the aborted pass gives no residual, no coefficient update and no
-decision. A later start, and the equalizer work of an earlier pass, still give
-their decisions, and decisions already in the queue are sent. The BIST runs
+A write of 1 to a side's bit of ``BIST_CTRL`` starts that side's memory BIST,
+whether the side is active or not. The start crosses into ``clk_core`` through
+a two-flop synchronizer and takes effect on the fourth core edge after the
+edge that samples position 31 of its command frame, or on the fifth when the
+first synchronizer flop resolves late: within 5 core cycles of that edge. It
+aborts a memory clear in progress. A start that takes effect at or before
+edge ``S + 260`` of a pass aborts that pass, where edge ``S`` reads tap 0
+(specification, section *Echo pass*); the aborted pass gives no residual, no
+coefficient update and no decision. A later start, and the equalizer work of
+an earlier pass, still give their decisions, and decisions already in the
+queue are sent. The BIST runs
 March C- (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0) with data words
 of all zeros and all ones over all three SRAMs at once, first through port A
 and then through port B. It clears the side's done and fail bits when it

@@ -1495,7 +1495,11 @@ cycle after it sees the qualifier change.
    * - BIST start
      - ``clk_ring`` to ``clk_core``
      - a toggle per side
-     - the request opens the side's core gate, and the run starts at once
+     - the side's request is set on the third core edge after the ring edge
+       that samples position 31 of the command frame (the fourth when the
+       first flop resolves late); it opens the side's core gate, and the side
+       acts on the start on the next core edge, within 5 core cycles of that
+       ring edge
    * - register read
      - ``clk_ring`` to ``clk_core`` and back
      - request toggle after position 7, snapshot of the word in one core
