@@ -289,6 +289,52 @@ foreach name {VDD VSS} {
 }
 stage_message "removed $pad_vias vias under the bond pads"
 
+# Remove the vias on the supply pads' own pins
+# The core supply pad draws its supply pin on both TopMetal1 and TopMetal2
+# and joins the two with TopVia2 cuts of its own. The grid generator puts a
+# via array of its own on the same overlap, on another pitch, and the two
+# sets of cuts merge and crowd (TV2.a, TV2.b). The pad's cuts join the
+# layers, so the grid's arrays there are removed.
+set pin_boxes {}
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_IOPad* [[$inst getMaster] getName]]} continue
+    set transform [$inst getTransform]
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] ni {POWER GROUND}} continue
+        foreach mpin [$mterm getMPins] {
+            foreach shape [$mpin getGeometry] {
+                if {[$shape getTechLayer] ne $top_metal2} continue
+                set rect [$shape getBox]
+                $transform apply $rect
+                lappend pin_boxes [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+            }
+        }
+    }
+}
+set pin_vias 0
+foreach name {VDD VSS} {
+    foreach wire [[$block findNet $name] getSWires] {
+        foreach box [$wire getWires] {
+            if {![$box isVia]} continue
+            set via [$box getBlockVia]
+            if {$via eq "NULL"} {
+                set via [$box getTechVia]
+            }
+            if {[$via getBottomLayer] ne $top_metal1 || [$via getTopLayer] ne $top_metal2} continue
+            foreach pin $pin_boxes {
+                lassign $pin x0 y0 x1 y1
+                if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+                    odb::dbSBox_destroy $box
+                    incr pin_vias
+                    break
+                }
+            }
+        }
+    }
+}
+stage_message "removed $pin_vias TopVia2 arrays on the supply pads' own pins"
+
 foreach net {VDD VSS} {
     check_power_grid -net $net -floorplanning
 }

@@ -132,8 +132,11 @@ set region_cells {
 }
 
 # Power grid
+# The ring's sides are 10 um wide and run the core's whole length side by
+# side, so they stand 5 um apart, the kit's space for TopMetal2 lines wider
+# than 5 um over more than 50 um (TM2.bR).
 set ring_width 10.0
-set ring_spacing 4.0
+set ring_spacing 5.0
 set ring_core_offset 6.0
 set rail_width 0.44
 set strap_width 4.0
