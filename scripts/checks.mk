@@ -17,6 +17,9 @@ RESET_CLEAR = RESET_CLEAR_SIM="$(RESET_CLEAR_SIM)" STDCELL_LIB_SLOW=$(STDCELL_LI
 IDLE_POWER = LAYOUT_DIR=$(LAYOUT_DIR) OPENROAD=$(OPENROAD) $(CHECK_LIBS) scripts/idle_power.sh
 UTILIZATION = python3 scripts/utilization.py $(CHECK_DEF) $(foreach lef,$(LEFS),--lef $(lef))
 CLOCK_SKEW = OPENROAD=$(OPENROAD) THREADS=$(THREADS) LAYOUT_DIR=$(LAYOUT_DIR) scripts/clock_skew.sh --def $(FINAL_DEF)
+# The kit's rule decks on the pad ring, where the sign-off's DRC reads no cut
+# inside a pad. The planted fault runs the TopVia2 table alone.
+PAD_RING_DRC = python3 scripts/pad_ring_drc.py --gds $(FINAL_GDS) --def $(FINAL_DEF) --threads $(THREADS)
 
 # The supply currents are those of the last sign-off run's IR check, and are
 # matched to the sign-off's own copy of the layout, which stays as it was
@@ -28,14 +31,14 @@ CURRENT_DENSITY = python3 scripts/current_density.py --ir $(IR_DIR) --def $(IR_D
 .PHONY: checks checks-fail scan-shift scan-shift-fails scan-capture scan-capture-fails four-state four-state-fails \
         idle-power idle-power-fails utilization utilization-fails gate-bist gate-bist-fails \
         bist-faults bist-faults-fails idle-clocks idle-clocks-fails clock-skew clock-skew-fails \
-        reset-clear reset-clear-fails current-density current-density-fails
+        reset-clear reset-clear-fails current-density current-density-fails pad-ring-drc pad-ring-drc-fails
 
 checks: scan-shift scan-capture four-state reset-clear idle-power utilization gate-bist bist-faults idle-clocks clock-skew \
-        current-density decap-capacitance spare-map droop-margin
+        current-density decap-capacitance spare-map droop-margin pad-ring-drc
 
 checks-fail: scan-shift-fails scan-capture-fails four-state-fails reset-clear-fails idle-power-fails utilization-fails gate-bist-fails \
              bist-faults-fails idle-clocks-fails clock-skew-fails current-density-fails decap-capacitance-fails \
-             spare-map-fails droop-delay-fails droop-margin-fails
+             spare-map-fails droop-delay-fails droop-margin-fails pad-ring-drc-fails
 
 scan-shift:
 	@$(SCAN_SHIFT) --dir $(CHECK_DIR)/scan
@@ -71,6 +74,9 @@ clock-skew:
 
 current-density:
 	@$(CURRENT_DENSITY) --dir $(CHECK_DIR)/current_density
+
+pad-ring-drc:
+	@$(PAD_RING_DRC) --dir $(CHECK_DIR)/pad_ring_drc
 
 # Each check must fail on its own planted fault, and on its verdict rather
 # than for want of an input: $(1) is the check, $(2) its command and $(3)
@@ -119,6 +125,9 @@ idle-clocks-fails:
 clock-skew-fails:
 	$(call must_fail,clock-skew,$(CLOCK_SKEW) --dir $(CHECK_DIR)/clock_skew_fault,^clock_skew: FAIL .*side A gated core skew)
 	$(call must_fail,clock-skew-gate,$(CLOCK_SKEW) --gate-fault --dir $(CHECK_DIR)/clock_skew_gate_fault,^clock_skew: missed at slow register-level gate u_core.u_side_a.* offset)
+
+pad-ring-drc-fails:
+	$(call must_fail,pad-ring-drc,$(PAD_RING_DRC) --table topvia2 --dir $(CHECK_DIR)/pad_ring_drc_fault,^pad_ring_drc: FAIL [0-9]+ markers of [0-9]+ rules in the pad ring: .*TV2\.a)
 
 current-density-fails:
 	$(call must_fail,current-density,$(CURRENT_DENSITY) --dir $(CHECK_DIR)/current_density_fault,^current_density: FAIL Metal1 on V(DD|SS): .* at 1.25 times the virus draw)
