@@ -288,6 +288,12 @@ on its own. ``make clock-skew`` reports every gate against this limit.
      - 1.735 ns
      - 1.152 ns
 
+On the layout of the sixteenth whole run (commit 8940e76), the ``clk_core``
+registers spread over 0.159 ns at the slow corner, all within side B's gated
+core subtree (2.114 to 2.273 ns), which misses this budget by 9 ps; the
+typical corner gives 0.135 ns and the fast 0.125 ns, and the subtree means
+lie 0.016 ns apart (README, *Closed and open*).
+
 The tree builder alone does not meet this budget with the register-level
 gates. Port B's capture flops of each SRAM stand in a row along its pin edge,
 and with one clock gate for the bank their tree ended up to 0.11 ns after
@@ -1166,7 +1172,12 @@ which took rows from the decap. The layout of the fifteenth whole run holds
 84,708 decap cells (76,148 ``sg13g2_decap_8`` and 8,560 ``sg13g2_decap_4``)
 with 2.854 nF, of which 0.170 nF stands in the repair rooms, and 0.363 nF of
 held logic. Its standard cells draw 31.72 mW at the virus draw (192.2 pC a
-cycle, decap and fill leakage aside), about 59.7 mV of droop. The power goal
+cycle, decap and fill leakage aside), about 59.7 mV of droop. The layout of
+the sixteenth whole run, with the core ring's sides 5 um apart, holds 84,686
+decap cells (76,219 ``sg13g2_decap_8`` and 8,467 ``sg13g2_decap_4``) with
+2.856 nF, of which 0.170 nF stands in the repair rooms, and 0.362 nF of held
+logic; its standard cells draw 31.75 mW at the virus draw (192.4 pC a
+cycle), about 59.8 mV of droop, and its 3.218 nF allow 31.86 mW. The power goal
 of the sign-off configuration holds the whole chip's power at the virus draw
 to 66.99 mW, which is the 31.85 mW that 3.217 nF allows the standard cells
 within 60 mV, plus the SRAMs' 34.25 mW and the pads' 0.89 mW. Before the
@@ -1234,8 +1245,12 @@ hold, a droop that is deeper at the capture register than at the launch
 register slows the capture clock alone. The +0.115 ns of hold slack at the
 fast corner covers a capture clock 22.8% slower in ``func``, ``shift`` and
 ``mbist``, which the fast models give for a droop about 109 mV deeper at the
-capture register. Every figure here is an estimate from static timing with
-factors from single stages. No dynamic simulation of the supply was run.
+capture register. On the layout of the sixteenth whole run the setup slack
+at 1.080 V is +1.010 ns and reaches 0 at 1.025 V, 55 mV below the corner,
+and its +0.114 ns of hold covers a capture clock 22.3% slower, about 106 mV
+of deeper droop at the capture register (``make droop-margin``). Every
+figure here is an estimate from static timing with factors from single
+stages. No dynamic simulation of the supply was run.
 
 Current density
 ---------------

@@ -389,3 +389,36 @@ design. A record of each run stands beside this table.
      - 0
      - 805,699
      - ``release.rst``
+   * - pad ring DRC, the kit's decks on the frame around the core, release
+       1.5 layout
+     - def66c8 (layout), e427d4c (check)
+     - ``make pad-ring-drc``, FAIL: 1,820 TV2.a, 2,502 TV2.b, 2 TM2.bR
+     -
+     -
+     -
+     -
+     - 4,324
+     -
+     - ``pad_ring_drc.rst``
+   * - sixteenth whole run, grid TopVia2 off the supply pads' own pins,
+       ring sides 5 um apart, record renewed
+     - 8940e76
+     - sign-off, PASS, with the kit's extra DRC rules; ``make
+       pad-ring-drc`` PASS; ``make clock-skew`` FAIL (0.159 ns)
+     - +1.010
+     - 0
+     - +0.114
+     - 3
+     - 0
+     - 804,920
+     - ``pad_ring_drc.rst``
+   * - trial, core ring 5 um from the rows
+     - e427d4c with ``ring_core_offset`` 5
+     - clock skew check, FAIL (0.172 ns)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``pad_ring_drc.rst``
